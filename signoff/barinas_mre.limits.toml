@@ -1,0 +1,72 @@
+# ------------------------------------------------------------------
+# barinas_mre.limits.toml
+# Barinas-MRE sign-off targets from the specification
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000                        # ceiling, twice the 50,000-cell estimate at three lanes
+
+[limits]
+ir_drop_pct = 2.4                     # 3% per rail at 1.25 times the peak workload's power
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+mode = "func"
+macro_mw.fakeram_256x128 = 4.0        # one access per cycle
+macro_mw.fakeram7_64x256 = 4.0
+macro_mw.fakeram_256x64  = 2.5
+
+# ------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "*"
+modes          = ["func"]
+period_ns      = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+# ------------------------------------------------------------------
+# Ports in functional mode
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name     = ["hdr_valid", "hdr_data", "hdr_desc"]
+modes    = ["func"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name     = ["cr_count", "cp_ready"]
+modes    = ["func"]
+input_ns = [0.0, 0.455]
+
+[[timing.port]]
+name      = ["cp_valid", "cp_data", "cp_desc", "cr_active"]
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+# ------------------------------------------------------------------
+# Throughput and latency from the bench
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_untunneled_copies_per_cycle"
+min    = 3.0
+
+[[goal]]
+figure = "bench_tunneled_copies_per_cycle"
+min    = 1.5
+
+[[goal]]
+figure = "bench_first_copy_latency_cycles"
+max    = 12

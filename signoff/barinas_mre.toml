@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+# barinas_mre.toml
+# Sign-off configuration of the flat block
+# ------------------------------------------------------------------
+
+include = "signoff/barinas_mre.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/barinas_mre.v"
+def   = "build/flow/results/asap7/barinas_mre/base/6_final.def"
+gds   = "build/flow/results/asap7/barinas_mre/base/6_final.gds"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ------------------------------------------------------------------
+# Port drivers and loads
+# ------------------------------------------------------------------
+
+# Scan ports are timed against the tester in shift mode only.
+[[timing.port]]
+name      = ["scan_in", "scan_en"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.sv"]
+
+# ------------------------------------------------------------------
+# Crossings and inserted logic
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+reason = "reset from outside the block, asynchronous to clk"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan"
