@@ -1,0 +1,28 @@
+// ------------------------------------------------------------------
+// fakeram7_64x256.sv
+// Behavioural model of the 64 x 256 tunnel bank macro
+// ------------------------------------------------------------------
+
+module fakeram7_64x256 (
+  output reg [255:0] rd_out,
+  input      [5:0]   addr_in,
+  input              we_in,
+  input      [255:0] wd_in,
+  input              clk,
+  input              ce_in
+);
+
+  reg [255:0] mem [0:63];
+
+  // The read port holds its last value on idle and write cycles, so the
+  // model never shows X where the design only samples after a read.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      else
+        rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule

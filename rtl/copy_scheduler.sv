@@ -1,0 +1,745 @@
+// ------------------------------------------------------------------
+// copy_scheduler.sv
+// Packet preparation, credit and order decision, issue
+// ------------------------------------------------------------------
+
+module copy_scheduler #(
+  parameter int LANES = 3
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // Arrival order
+  input  logic                  write_slot,
+  input  logic                  arrive,
+  input  logic [63:0]           arrive_desc,
+  input  logic                  queue_empty,
+  input  logic [63:0]           queue_desc,
+  output logic                  pop,
+  output logic                  header_read,
+  output logic [2:0]            unstarted,
+  input  logic [511:0]          header_data,
+
+  // Group table
+  output logic                  group_read,
+  output logic [7:0]            group_addr,
+  input  logic [63:0]           group_data,
+
+  // Edit banks
+  output logic [LANES-1:0]      edit_read,
+  output logic [8*LANES-1:0]    edit_row,
+  input  logic [128*LANES-1:0]  edit_data,
+
+  // Header slots of the lanes
+  output logic [LANES-1:0]      slot_wr_en,
+  output logic [2*LANES-1:0]    slot_wr_index,
+  output logic [511:0]          slot_wr_data,
+  input  logic [3*LANES-1:0]    slot_release,
+
+  // Copy issue
+  input  logic [LANES-1:0]      iss_ready,
+  output logic [LANES-1:0]      iss_valid,
+  output logic [2*LANES-1:0]    iss_slot,
+  output logic [LANES-1:0]      iss_last,
+  output logic [128*LANES-1:0]  iss_entry,
+  output logic [40*LANES-1:0]   iss_pointer,
+  output logic [14*LANES-1:0]   iss_length,
+  output logic [6*LANES-1:0]    iss_seq,
+
+  // Credits: flags credit >= 1, >= 2 and >= 2 * LANES of each queue
+  input  logic [47:0]           enough,
+  output logic [63:0]           take,
+
+  // Configuration packet at the head
+  output logic                  config_pending,
+  output logic [511:0]          config_header,
+  input  logic                  config_done
+);
+
+  import mre_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Places
+  // ------------------------------------------------------------------
+
+  // Four places form a ring in arrival order. The place at head_q holds
+  // the head packet, the one after it the next packet, and the other two
+  // hold prepared packets.
+  logic [1:0]             head_q;
+  logic [1:0]             tail_q;
+  logic [3:0]             used_q;
+  logic [3:0]             config_q;
+  logic [3:0]             grouped_q;
+  logic [3:0]             staged_q;
+  logic [3:0]             started_q;
+  logic [39:0]            place_pointer_q [4];
+  logic [13:0]            place_length_q [4];
+  logic [15:0]            mask_q [4];
+  logic [5:0]             remaining_q [4][LANES];
+  logic [LANES-1:0]       copies_q [4];
+  logic [LANES-1:0]       written_q [4];
+  logic [1:0]             place_slot_q [4][LANES];
+  logic [3:0]             used_next;
+  logic [3:0]             config_next;
+  logic [3:0]             grouped_next;
+  logic [3:0]             staged_next;
+  logic [3:0]             started_next;
+  logic [LANES-1:0]       written_next [4];
+  logic [LANES-1:0]       copies_next [4];
+  logic [5:0]             remaining_next [4][LANES];
+  logic [15:0]            mask_next [4];
+
+  logic [1:0]             next_place;
+
+  assign next_place = head_q + 2'd1;
+
+  // ------------------------------------------------------------------
+  // Entry into preparation
+  // ------------------------------------------------------------------
+
+  // A packet enters in a write slot, straight from the input registers
+  // when nothing waits, so its group row is read in the same cycle as
+  // the header is written. A data packet waits while a configuration
+  // packet is prepared, because it must read the tables after the write.
+  desc_t       source;
+  logic        offered;
+  logic        discard;
+  logic        stage_room;
+  logic        place_room;
+  logic        config_waiting;
+  logic        allocate;
+  logic        stage_release;
+
+  assign source         = desc_t'(queue_empty ? arrive_desc : queue_desc);
+  assign offered        = write_slot & (~queue_empty | arrive);
+  assign discard        = source.kind[1];
+  assign config_waiting = |(used_q & config_q);
+  assign place_room     = ~used_q[tail_q] & (source.kind == KIND_CONFIG | ~config_waiting);
+  assign allocate       = offered & ~discard & place_room & stage_room;
+
+  assign pop         = offered & (discard | (place_room & stage_room));
+  assign header_read = allocate;
+  assign group_read  = allocate & (source.kind == KIND_DATA);
+  assign group_addr  = source.group;
+
+  logic       group_land_q;
+  logic [1:0] group_place_q;
+  logic       header_read_q;
+  logic       header_land_q;
+  logic [1:0] header_read_place_q;
+  logic [1:0] header_place_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_land_q  <= 1'b0;
+      header_read_q <= 1'b0;
+      header_land_q <= 1'b0;
+    end else begin
+      group_land_q  <= group_read;
+      header_read_q <= allocate;
+      header_land_q <= header_read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_place_q       <= tail_q;
+    header_read_place_q <= tail_q;
+    header_place_q      <= header_read_place_q;
+  end
+
+  // ------------------------------------------------------------------
+  // Group row into lane shares
+  // ------------------------------------------------------------------
+
+  group_row_t             group_row;
+  logic [5:0]             land_copies [LANES];
+  logic [7:0]             land_row [LANES];
+
+  assign group_row = group_row_t'(group_data);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_share
+    assign land_copies[lane] = lane_copies(group_row.copies, group_row.start_lane, 3'(lane), 3'(LANES));
+    assign land_row[lane]    = lane_first_row(group_row.first_row, group_row.start_lane, 3'(lane), 3'(LANES));
+  end
+
+  // ------------------------------------------------------------------
+  // Header staging
+  // ------------------------------------------------------------------
+
+  // Headers wait here, oldest first, until every lane with a copy has
+  // taken one into a header slot. The oldest drives the slot write bus.
+  logic [511:0]           stage_q [2];
+  logic [1:0]             stage_place_q [2];
+  logic [1:0]             stage_count_q;
+  logic [1:0]             stage_booked_q;
+  logic [1:0]             stage_kept;
+  logic [1:0]             oldest;
+  logic                   oldest_valid;
+  logic                   oldest_config;
+  logic                   oldest_ready;
+
+  assign oldest        = stage_place_q[0];
+  assign oldest_valid  = stage_count_q != 2'd0;
+  assign oldest_config = config_q[oldest];
+  assign oldest_ready  = oldest_valid & ~oldest_config & grouped_q[oldest];
+
+  // The header leaves the stage one cycle after its last slot write was
+  // decided, so it is still on the bus in the write cycle. Whether a data
+  // packet's header leaves is found a cycle ahead from the next state,
+  // because its release drives the select of the 1024 staging flops.
+  logic       written_out_q;
+  logic [1:0] stage_count_next;
+  logic [1:0] oldest_next;
+  logic       written_out_next;
+
+  assign stage_release = written_out_q | (oldest_valid & oldest_config & config_done);
+  assign stage_kept    = stage_count_q - 2'(stage_release);
+  assign stage_room    = (stage_booked_q != 2'd2) | stage_release;
+
+  assign stage_count_next = stage_kept + 2'(header_land_q);
+  assign oldest_next      = (header_land_q & stage_kept == 2'd0) ? header_place_q
+                          : (stage_release ? stage_place_q[1] : stage_place_q[0]);
+
+  always_comb begin
+    written_out_next = (stage_count_next != 2'd0) & ~config_next[oldest_next] & grouped_next[oldest_next];
+    for (int lane = 0; lane < LANES; lane++) begin
+      written_out_next = written_out_next
+                         & (~copies_next[oldest_next][lane] | written_next[oldest_next][lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_count_q  <= 2'd0;
+      stage_booked_q <= 2'd0;
+      stage_place_q  <= '{default: 2'd0};
+      written_out_q  <= 1'b0;
+    end else begin
+      stage_count_q  <= stage_count_next;
+      stage_booked_q <= stage_booked_q + 2'(allocate) - 2'(stage_release);
+      written_out_q  <= written_out_next;
+      if (stage_release) begin
+        stage_place_q[0] <= stage_place_q[1];
+      end
+      if (header_land_q) begin
+        stage_place_q[stage_kept[0]] <= header_place_q;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_release) begin
+      stage_q[0] <= stage_q[1];
+    end
+    if (header_land_q) begin
+      stage_q[stage_kept[0]] <= header_data;
+    end
+  end
+
+  assign slot_wr_data   = stage_q[0];
+  assign config_header  = stage_q[0];
+  assign config_pending = used_q[head_q] & config_q[head_q] & oldest_valid & (oldest == head_q);
+
+  // ------------------------------------------------------------------
+  // Header slot writes
+  // ------------------------------------------------------------------
+
+  logic [LANES-1:0]       slot_write;
+  logic [1:0]             slot_pick [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
+    logic [2:0] release_now;
+    logic [2:0] free;
+    logic [2:0] busy_q;
+    logic       write_q;
+    logic [1:0] index_q;
+
+    assign release_now = slot_release[3 * lane +: 3];
+    assign free        = ~busy_q | release_now;
+
+    // A slot freed by this cycle's release pulse is written in the next
+    // cycle at the earliest.
+    assign slot_write[lane] = oldest_ready & copies_q[oldest][lane] & ~written_q[oldest][lane] & |free;
+    assign slot_pick[lane]  = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy_q  <= 3'b000;
+        write_q <= 1'b0;
+      end else begin
+        busy_q  <= (busy_q & ~release_now) | ({3{slot_write[lane]}} & (3'b001 << slot_pick[lane]));
+        write_q <= slot_write[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      index_q <= slot_pick[lane];
+    end
+
+    assign slot_wr_en[lane]             = write_q;
+    assign slot_wr_index[2 * lane +: 2] = index_q;
+  end
+
+  // ------------------------------------------------------------------
+  // Edit row prefetch
+  // ------------------------------------------------------------------
+
+  logic [LANES-1:0]       head_present;
+  logic [LANES-1:0]       next_present;
+  logic [3:0]             head_queue [LANES];
+  logic [3:0]             next_queue [LANES];
+  logic [15:0]            head_hit [LANES];
+  logic [15:0]            next_hit [LANES];
+  logic [LANES-1:0]       head_tunnel;
+  logic [LANES-1:0]       next_tunnel;
+  logic [ENTRY_BITS-1:0]  head_entry [LANES];
+  logic [ENTRY_BITS-1:0]  next_entry [LANES];
+  logic [LANES-1:0]       head_grant;
+  logic [LANES-1:0]       next_grant;
+  logic                   advance;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_fetch
+    edit_fetch u_edit_fetch (
+      .clk         (clk),
+      .rst         (rst),
+      .head_place  (head_q),
+      .advance     (advance),
+      .land        (group_land_q),
+      .land_place  (group_place_q),
+      .land_copies (land_copies[lane]),
+      .land_row    (land_row[lane]),
+      .read        (edit_read[lane]),
+      .read_row    (edit_row[8 * lane +: 8]),
+      .read_data   (edit_data[128 * lane +: 128]),
+      .head_valid  (head_present[lane]),
+      .head_queue  (head_queue[lane]),
+      .head_hit    (head_hit[lane]),
+      .head_tunnel (head_tunnel[lane]),
+      .head_entry  (head_entry[lane]),
+      .head_take   (head_grant[lane]),
+      .next_valid  (next_present[lane]),
+      .next_queue  (next_queue[lane]),
+      .next_hit    (next_hit[lane]),
+      .next_tunnel (next_tunnel[lane]),
+      .next_entry  (next_entry[lane]),
+      .next_take   (next_grant[lane])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // Candidates
+  // ------------------------------------------------------------------
+
+  // Lane l may take the head packet's next copy there, or else the next
+  // packet's, whose queue must then be outside the head packet's mask
+  // while the head packet still has copies to issue. The head and next
+  // places' flags are copied into registers of their own, chosen ahead
+  // by the advance of the ring.
+  logic [LANES-1:0]       blocked;
+  logic [LANES-1:0]       head_written_q;
+  logic [LANES-1:0]       next_written_q;
+  logic                   head_open_q;
+  logic [15:0]            head_mask_q;
+  logic [LANES-1:0]       head_can;
+  logic [LANES-1:0]       next_can;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_candidate
+    logic lane_open;
+
+    assign lane_open      = iss_ready[lane] & ~blocked[lane];
+    assign head_can[lane] = head_present[lane] & head_written_q[lane] & lane_open;
+    assign next_can[lane] = next_present[lane] & next_written_q[lane] & lane_open
+                            & ~(head_open_q & head_mask_q[next_queue[lane]]);
+  end
+
+  // ------------------------------------------------------------------
+  // Credit decision
+  // ------------------------------------------------------------------
+
+  // A queue holding at least 2 * LANES credits covers every copy that one
+  // cycle can issue to it. Below that, a queue takes at most one copy a
+  // cycle: the first candidate to it, in priority order, whose own beats
+  // its credits cover. The head packet's candidates rank before the next
+  // packet's, and lower lanes first. All of it comes from registers, so
+  // the grants are a few gates behind the credit flags.
+  logic [LANES-1:0]       head_own;
+  logic [LANES-1:0]       head_high;
+  logic [LANES-1:0]       next_own;
+  logic [LANES-1:0]       next_high;
+  logic [LANES-1:0]       head_first;
+  logic [LANES-1:0]       next_first;
+  logic [LANES-1:0]       next_fit;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_enough
+    logic [2:0] head_flags;
+    logic [2:0] next_flags;
+
+    always_comb begin
+      head_flags = 3'd0;
+      next_flags = 3'd0;
+      for (int queue = 0; queue < 16; queue++) begin
+        head_flags = head_flags | ({3{head_hit[lane][queue]}} & enough[3 * queue +: 3]);
+        next_flags = next_flags | ({3{next_hit[lane][queue]}} & enough[3 * queue +: 3]);
+      end
+    end
+
+    assign head_own[lane]  = head_tunnel[lane] ? head_flags[1] : head_flags[0];
+    assign next_own[lane]  = next_tunnel[lane] ? next_flags[1] : next_flags[0];
+    assign head_high[lane] = head_flags[2];
+    assign next_high[lane] = next_flags[2];
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_first[lane] = 1'b1;
+      next_first[lane] = 1'b1;
+      for (int other = 0; other < LANES; other++) begin
+        if (head_can[other] && head_own[other] && head_queue[other] == next_queue[lane]) begin
+          next_first[lane] = 1'b0;
+        end
+        if (other < lane) begin
+          if (head_can[other] && head_own[other] && head_queue[other] == head_queue[lane]) begin
+            head_first[lane] = 1'b0;
+          end
+          if (next_can[other] && next_own[other] && next_queue[other] == next_queue[lane]) begin
+            next_first[lane] = 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  assign head_grant = head_can & (head_high | (head_own & head_first));
+  assign next_fit   = next_can & (next_high | (next_own & next_first));
+  assign next_grant = next_fit & ~head_grant;
+
+  // ------------------------------------------------------------------
+  // Credits taken and sequence numbers
+  // ------------------------------------------------------------------
+
+  logic [LANES-1:0]       grant;
+  logic [LANES-1:0]       grant_tunnel;
+  logic [5:0]             seq_number [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    assign grant[lane]        = head_grant[lane] | next_grant[lane];
+    assign grant_tunnel[lane] = head_grant[lane] ? head_tunnel[lane] : next_tunnel[lane];
+  end
+
+  // Copies issued in one cycle are numbered in lane order. Each issue
+  // counter adds the last cycle's copies one cycle late, so the number a
+  // lane can get is prepared from registers and the grants of the lanes
+  // before it only pick one.
+  logic [5:0] issued_plus [16][LANES];
+
+  always_comb begin
+    logic [1:0] head_earlier;
+    logic [1:0] next_earlier;
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_earlier = 2'd0;
+      next_earlier = 2'd0;
+      for (int other = 0; other < lane; other++) begin
+        head_earlier = head_earlier + {1'b0, (head_grant[other] & head_hit[other][head_queue[lane]])
+                                             | (next_grant[other] & next_hit[other][head_queue[lane]])};
+        next_earlier = next_earlier + {1'b0, (head_grant[other] & head_hit[other][next_queue[lane]])
+                                             | (next_grant[other] & next_hit[other][next_queue[lane]])};
+      end
+      seq_number[lane] = head_grant[lane] ? issued_plus[head_queue[lane]][head_earlier]
+                                          : issued_plus[next_queue[lane]][next_earlier];
+    end
+  end
+
+  for (genvar queue = 0; queue < 16; queue++) begin : g_queue
+    logic [3:0] beats;
+    logic [2:0] copies;
+    logic [5:0] issued_q;
+    logic [2:0] counted_q;
+    logic [5:0] issued_now;
+
+    always_comb begin
+      beats  = 4'd0;
+      copies = 3'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (head_grant[lane] && head_hit[lane][queue]) begin
+          beats  = beats + 4'd1 + 4'(head_tunnel[lane]);
+          copies = copies + 3'd1;
+        end
+        if (next_grant[lane] && next_hit[lane][queue]) begin
+          beats  = beats + 4'd1 + 4'(next_tunnel[lane]);
+          copies = copies + 3'd1;
+        end
+      end
+    end
+
+    assign issued_now = issued_q + 6'(counted_q);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        issued_q  <= 6'd0;
+        counted_q <= 3'd0;
+      end else begin
+        issued_q  <= issued_now;
+        counted_q <= copies;
+      end
+    end
+
+    for (genvar count = 0; count < LANES; count++) begin : g_plus
+      assign issued_plus[queue][count] = issued_now + 6'(count);
+    end
+
+    assign take[4 * queue +: 4] = beats;
+  end
+
+  // ------------------------------------------------------------------
+  // Issue registers
+  // ------------------------------------------------------------------
+
+  logic [39:0] head_pointer;
+  logic [39:0] next_pointer;
+  logic [13:0] head_length;
+  logic [13:0] next_length;
+
+  assign head_pointer = place_pointer_q[head_q];
+  assign next_pointer = place_pointer_q[next_place];
+  assign head_length  = place_length_q[head_q];
+  assign next_length  = place_length_q[next_place];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_issue
+    logic                  valid_q;
+    logic                  blocked_q;
+    logic                  last_q;
+    logic [1:0]            slot_q;
+    logic [ENTRY_BITS-1:0] entry_q;
+    logic [39:0]           pointer_q;
+    logic [13:0]           length_q;
+    logic [5:0]            seq_q;
+    logic                  head_last;
+    logic                  next_last;
+
+    assign head_last = remaining_q[head_q][lane] == 6'd1;
+    assign next_last = remaining_q[next_place][lane] == 6'd1;
+
+    // No issue follows a tunneled copy in the next cycle, so the lane
+    // takes at most one beat a cycle.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q   <= 1'b0;
+        blocked_q <= 1'b0;
+      end else begin
+        valid_q   <= grant[lane];
+        blocked_q <= grant[lane] & grant_tunnel[lane];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_grant[lane]) begin
+        entry_q   <= head_entry[lane];
+        slot_q    <= place_slot_q[head_q][lane];
+        last_q    <= head_last;
+        pointer_q <= head_pointer;
+        length_q  <= head_length;
+      end else begin
+        entry_q   <= next_entry[lane];
+        slot_q    <= place_slot_q[next_place][lane];
+        last_q    <= next_last;
+        pointer_q <= next_pointer;
+        length_q  <= next_length;
+      end
+      seq_q <= seq_number[lane];
+    end
+
+    assign blocked[lane]                = blocked_q;
+    assign iss_valid[lane]              = valid_q;
+    assign iss_slot[2 * lane +: 2]      = slot_q;
+    assign iss_last[lane]               = last_q;
+    assign iss_entry[128 * lane +: 128] = {entry_q, ENTRY_LOW'(0)};
+    assign iss_pointer[40 * lane +: 40] = pointer_q;
+    assign iss_length[14 * lane +: 14]  = length_q;
+    assign iss_seq[6 * lane +: 6]       = seq_q;
+  end
+
+  // ------------------------------------------------------------------
+  // Head packet done
+  // ------------------------------------------------------------------
+
+  // The head place frees once every lane has issued its copies and the
+  // header has left the stage, or once a configuration write is done.
+  logic head_done;
+
+  always_comb begin
+    head_done = used_q[head_q] & ~config_q[head_q] & grouped_q[head_q] & staged_q[head_q];
+    for (int lane = 0; lane < LANES; lane++) begin
+      head_done = head_done & ((remaining_q[head_q][lane] == 6'd0)
+                               | (remaining_q[head_q][lane] == 6'd1 & head_grant[lane]));
+    end
+  end
+
+  assign advance = head_done | (used_q[head_q] & config_q[head_q] & config_done);
+
+  // ------------------------------------------------------------------
+  // Place state
+  // ------------------------------------------------------------------
+
+  always_comb begin
+    used_next      = used_q;
+    config_next    = config_q;
+    grouped_next   = grouped_q;
+    staged_next    = staged_q;
+    started_next   = started_q;
+    written_next   = written_q;
+    copies_next    = copies_q;
+    remaining_next = remaining_q;
+    mask_next      = mask_q;
+
+    if (advance) begin
+      used_next[head_q] = 1'b0;
+    end
+    if (allocate) begin
+      used_next[tail_q]    = 1'b1;
+      config_next[tail_q]  = source.kind == KIND_CONFIG;
+      grouped_next[tail_q] = 1'b0;
+      staged_next[tail_q]  = 1'b0;
+      started_next[tail_q] = 1'b0;
+      written_next[tail_q] = '0;
+    end
+    if (|head_grant) begin
+      started_next[head_q] = 1'b1;
+    end
+    if (|next_grant) begin
+      started_next[next_place] = 1'b1;
+    end
+    if (group_land_q) begin
+      grouped_next[group_place_q] = 1'b1;
+      mask_next[group_place_q]    = group_row.queue_mask;
+    end
+    if (stage_release) begin
+      staged_next[oldest] = 1'b1;
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (slot_write[lane]) begin
+        written_next[oldest][lane] = 1'b1;
+      end
+      if (head_grant[lane]) begin
+        remaining_next[head_q][lane] = remaining_q[head_q][lane] - 6'd1;
+      end
+      if (next_grant[lane]) begin
+        remaining_next[next_place][lane] = remaining_q[next_place][lane] - 6'd1;
+      end
+      if (group_land_q) begin
+        remaining_next[group_place_q][lane] = land_copies[lane];
+        copies_next[group_place_q][lane]    = land_copies[lane] != 6'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_q    <= 2'd0;
+      tail_q    <= 2'd0;
+      used_q    <= 4'd0;
+      config_q  <= 4'd0;
+      grouped_q <= 4'd0;
+      staged_q  <= 4'd0;
+      started_q <= 4'd0;
+      for (int place = 0; place < 4; place++) begin
+        written_q[place] <= '0;
+        copies_q[place]  <= '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          remaining_q[place][lane] <= 6'd0;
+        end
+      end
+    end else begin
+      head_q         <= head_q + 2'(advance);
+      tail_q         <= tail_q + 2'(allocate);
+      used_q         <= used_next;
+      config_q       <= config_next;
+      grouped_q      <= grouped_next;
+      staged_q       <= staged_next;
+      started_q      <= started_next;
+      written_q      <= written_next;
+      copies_q       <= copies_next;
+      remaining_q    <= remaining_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_q <= mask_next;
+    if (allocate) begin
+      place_pointer_q[tail_q] <= source.pointer;
+      place_length_q[tail_q]  <= source.length;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (slot_write[lane]) begin
+        place_slot_q[oldest][lane] <= slot_pick[lane];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Head and next places
+  // ------------------------------------------------------------------
+
+  logic [1:0] head_after;
+  logic [1:0] next_after;
+  logic       head_open_next;
+
+  assign head_after = head_q + 2'(advance);
+  assign next_after = head_after + 2'd1;
+
+  // Both outcomes of the advance are prepared, the remaining counts of
+  // the head and next places being compared before the late grants.
+  logic head_open_stay;
+  logic head_open_moved;
+  logic head_counted;
+  logic next_counted;
+  logic land_some;
+
+  always_comb begin
+    land_some       = 1'b0;
+    head_open_stay  = 1'b0;
+    head_open_moved = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      land_some       = land_some | (land_copies[lane] != 6'd0);
+      head_open_stay  = head_open_stay
+                        | ~(remaining_q[head_q][lane] == 6'd0
+                            | (remaining_q[head_q][lane] == 6'd1 & head_grant[lane]));
+      head_open_moved = head_open_moved
+                        | ~(remaining_q[next_place][lane] == 6'd0
+                            | (remaining_q[next_place][lane] == 6'd1 & next_grant[lane]));
+    end
+    head_counted    = group_land_q & (group_place_q == head_q);
+    next_counted    = group_land_q & (group_place_q == next_place);
+    head_open_stay  = used_q[head_q]
+                      & (~grouped_next[head_q] | (head_counted ? land_some : head_open_stay));
+    head_open_moved = used_next[next_place]
+                      & (~grouped_next[next_place] | (next_counted ? land_some : head_open_moved));
+    head_open_next  = advance ? head_open_moved : head_open_stay;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_written_q <= '0;
+      next_written_q <= '0;
+      head_open_q    <= 1'b0;
+    end else begin
+      head_written_q <= written_next[head_after];
+      next_written_q <= written_next[next_after];
+      head_open_q    <= head_open_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_mask_q <= mask_next[head_after];
+  end
+
+  // Packets in places that have not issued a copy still count against
+  // the 256 headers that may wait.
+  always_comb begin
+    unstarted = 3'd0;
+    for (int place = 0; place < 4; place++) begin
+      unstarted = unstarted + {2'd0, used_q[place] & ~started_q[place]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,310 @@
+// ------------------------------------------------------------------
+// edit_fetch.sv
+// Edit row prefetch of one lane
+// ------------------------------------------------------------------
+
+module edit_fetch (
+  input  logic                         clk,
+  input  logic                         rst,
+
+  // Ring of places
+  input  logic [1:0]                   head_place,
+  input  logic                         advance,
+
+  // Lane share of a group row
+  input  logic                         land,
+  input  logic [1:0]                   land_place,
+  input  logic [5:0]                   land_copies,
+  input  logic [7:0]                   land_row,
+
+  // Edit bank
+  output logic                         read,
+  output logic [7:0]                   read_row,
+  input  logic [127:0]                 read_data,
+
+  // Next copy of the head and of the next packet in this lane
+  output logic                         head_valid,
+  output logic [3:0]                   head_queue,
+  output logic [15:0]                  head_hit,
+  output logic                         head_tunnel,
+  output logic [mre_pkg::ENTRY_BITS-1:0] head_entry,
+  input  logic                         head_take,
+  output logic                         next_valid,
+  output logic [3:0]                   next_queue,
+  output logic [15:0]                  next_hit,
+  output logic                         next_tunnel,
+  output logic [mre_pkg::ENTRY_BITS-1:0] next_entry,
+  input  logic                         next_take
+);
+
+  import mre_pkg::*;
+
+  localparam int DEPTH = 3;
+
+  function automatic logic [1:0] step(logic [1:0] index);
+    return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  logic [5:0]            left_q [4];
+  logic [7:0]            row_q [4];
+  logic [1:0]            own_high;
+  logic [1:0]            ready;
+  logic [1:0][1:0]       choice;
+  logic                  bank;
+  logic [1:0]            place;
+  logic                  flight_q;
+  logic                  flight_bank_q;
+  logic                  flight_high_q;
+
+  logic [1:0]            booked [2];
+  logic [1:0]            take;
+  logic [ENTRY_BITS-1:0] front_entry [2];
+
+  // ------------------------------------------------------------------
+  // Choice of the row to read
+  // ------------------------------------------------------------------
+
+  // Buffer b holds the entries of the places of parity b. Each buffer
+  // serves the place of the head or next packet first, then the place
+  // two behind it.
+  assign own_high[0] = head_place[1] ^ head_place[0];
+  assign own_high[1] = head_place[1];
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_choice
+    logic [1:0] front;
+    logic [1:0] back;
+
+    assign front = {own_high[buffer], 1'(buffer)};
+    assign back  = {~own_high[buffer], 1'(buffer)};
+
+    assign choice[buffer] = (left_q[front] != 6'd0) ? front : back;
+    assign ready[buffer]  = (booked[buffer] != 2'(DEPTH))
+                            & ((left_q[front] != 6'd0) | (left_q[back] != 6'd0));
+  end
+
+  // The head packet's buffer reads first.
+  assign bank     = ready[head_place[0]] ? head_place[0] : ~head_place[0];
+  assign read     = |ready;
+  assign place    = choice[bank];
+  assign read_row = row_q[place];
+
+  // ------------------------------------------------------------------
+  // Row counters of each place
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int index = 0; index < 4; index++) begin
+        left_q[index] <= 6'd0;
+      end
+    end else begin
+      if (read) begin
+        left_q[place] <= left_q[place] - 6'd1;
+      end
+      if (land) begin
+        left_q[land_place] <= land_copies;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      row_q[place] <= row_q[place] + 8'd1;
+    end
+    if (land) begin
+      row_q[land_place] <= land_row;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Read in flight
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flight_q <= 1'b0;
+    end else begin
+      flight_q <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_bank_q <= bank;
+    flight_high_q <= place[1];
+  end
+
+  // ------------------------------------------------------------------
+  // Entry buffers
+  // ------------------------------------------------------------------
+
+  // A row is booked in its buffer when its read starts, so a full buffer
+  // never receives read data.
+  logic [3:0]  arrive_queue;
+  logic        arrive_tunnel;
+  logic [1:0]  valid_next;
+  logic [1:0]  high_next;
+  logic [3:0]  queue_next [2];
+  logic [15:0] hit_next [2];
+  logic [1:0]  tunnel_next;
+
+  assign arrive_queue  = read_data[127:124];
+  assign arrive_tunnel = read_data[121];
+
+  assign take[0] = head_place[0] ? next_take : head_take;
+  assign take[1] = head_place[0] ? head_take : next_take;
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    logic                  arrive;
+    logic                  start;
+    logic [ENTRY_BITS-1:0] entry_q [DEPTH];
+    logic [DEPTH-1:0]      high_q;
+    logic [1:0]            write_q;
+    logic [1:0]            read_q;
+    logic [1:0]            second;
+    logic [1:0]            held_q;
+    logic [1:0]            booked_q;
+    logic                  valid_q;
+    logic                  front_high_q;
+    logic [3:0]            queue_q;
+    logic [15:0]           hit_q;
+    logic                  tunnel_q;
+    logic                  from_buffer;
+    logic [3:0]            second_queue;
+
+    assign arrive = flight_q & (flight_bank_q == 1'(buffer));
+    assign start  = read & (bank == 1'(buffer));
+    assign second = step(read_q);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_q  <= 2'd0;
+        read_q   <= 2'd0;
+        held_q   <= 2'd0;
+        booked_q <= 2'd0;
+      end else begin
+        if (arrive) begin
+          write_q <= step(write_q);
+        end
+        if (take[buffer]) begin
+          read_q <= second;
+        end
+        held_q   <= held_q + 2'(arrive) - 2'(take[buffer]);
+        booked_q <= booked_q + 2'(start) - 2'(take[buffer]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrive) begin
+        entry_q[write_q] <= read_data[127:ENTRY_LOW];
+        high_q[write_q]  <= flight_high_q;
+      end
+    end
+
+    // The front entry's fields are also kept in registers, and so is
+    // each role's copy below, so the credit decision starts from flops.
+    assign from_buffer  = held_q == 2'd2 | held_q == 2'd3;
+    assign second_queue = entry_q[second][ENTRY_QUEUE_HIGH -: 4];
+
+    always_comb begin
+      valid_next[buffer]  = valid_q;
+      high_next[buffer]   = front_high_q;
+      queue_next[buffer]  = queue_q;
+      hit_next[buffer]    = hit_q;
+      tunnel_next[buffer] = tunnel_q;
+      if (take[buffer] & from_buffer) begin
+        valid_next[buffer]  = 1'b1;
+        high_next[buffer]   = high_q[second];
+        queue_next[buffer]  = second_queue;
+        hit_next[buffer]    = 16'b1 << second_queue;
+        tunnel_next[buffer] = entry_q[second][ENTRY_TUNNEL];
+      end else if (take[buffer] | ~valid_q) begin
+        valid_next[buffer]  = arrive;
+        high_next[buffer]   = flight_high_q;
+        queue_next[buffer]  = arrive_queue;
+        hit_next[buffer]    = 16'b1 << arrive_queue;
+        tunnel_next[buffer] = arrive_tunnel;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= valid_next[buffer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      front_high_q <= high_next[buffer];
+      queue_q      <= queue_next[buffer];
+      hit_q        <= hit_next[buffer];
+      tunnel_q     <= tunnel_next[buffer];
+    end
+
+    assign booked[buffer]      = booked_q;
+    assign front_entry[buffer] = entry_q[read_q];
+  end
+
+  // ------------------------------------------------------------------
+  // Roles
+  // ------------------------------------------------------------------
+
+  // The buffer of the head place is found for both outcomes of this
+  // cycle's advance, and the late advance picks one.
+  logic [1:0] head_after [2];
+  logic [1:0] head_valid_after;
+  logic [1:0] next_valid_after;
+  logic       head_valid_q;
+  logic       next_valid_q;
+  logic [3:0]  head_queue_q;
+  logic [3:0]  next_queue_q;
+  logic [15:0] head_hit_q;
+  logic [15:0] next_hit_q;
+  logic       head_tunnel_q;
+  logic       next_tunnel_q;
+
+  for (genvar moved = 0; moved < 2; moved++) begin : g_after
+    logic [1:0] next_after;
+    logic       head_buffer;
+    logic       next_buffer;
+
+    assign head_after[moved] = head_place + 2'(moved);
+    assign next_after        = head_after[moved] + 2'd1;
+    assign head_buffer       = head_after[moved][0];
+    assign next_buffer       = next_after[0];
+
+    assign head_valid_after[moved] = valid_next[head_buffer] & (high_next[head_buffer] == head_after[moved][1]);
+    assign next_valid_after[moved] = valid_next[next_buffer] & (high_next[next_buffer] == next_after[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+      next_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= head_valid_after[advance];
+      next_valid_q <= next_valid_after[advance];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_queue_q  <= queue_next[head_after[advance][0]];
+    head_hit_q    <= hit_next[head_after[advance][0]];
+    head_tunnel_q <= tunnel_next[head_after[advance][0]];
+    next_queue_q  <= queue_next[~head_after[advance][0]];
+    next_hit_q    <= hit_next[~head_after[advance][0]];
+    next_tunnel_q <= tunnel_next[~head_after[advance][0]];
+  end
+
+  assign head_valid  = head_valid_q;
+  assign head_queue  = head_queue_q;
+  assign head_hit    = head_hit_q;
+  assign head_tunnel = head_tunnel_q;
+  assign head_entry  = front_entry[head_place[0]];
+  assign next_valid  = next_valid_q;
+  assign next_queue  = next_queue_q;
+  assign next_hit    = next_hit_q;
+  assign next_tunnel = next_tunnel_q;
+  assign next_entry  = front_entry[~head_place[0]];
+
+endmodule
