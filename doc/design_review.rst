@@ -1,0 +1,113 @@
+=========================
+Barinas-MRE design review
+=========================
+
+The plan was reviewed by working concrete cases through it, and the
+following table lists each fault that was shown with its failing case, its
+severity, the fix now in the design and the bench run or flow run that
+covers it. Section numbers refer to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Back-to-back untunneled groups of six with two issuing packets idle
+       the lanes two cycles in six (2.0 copies a cycle)
+     - high
+     - Two more packets are prepared and issue the cycle after a place frees
+       (3.2)
+     - untunneled, workload and sweep runs
+   * - DR-2
+     - Repeated packets to a group of seven load lane 0 with three copies
+       (2.33 copies a cycle)
+     - high
+     - None inside the specified edit layout. The bound
+       ``n / ceil(n / LANES)`` is stated (5.1), and the start lane and
+       bypass spread partial rows
+     - sweep run, measured rates in ``runs/`` against the bound
+   * - DR-3
+     - A copy to queue 5 stalled in lane 0 is overtaken by the next
+       packet's copy to queue 5 in lane 1
+     - high
+     - Per-queue sequence numbers held at the lane outputs, as for R2-1 (6)
+     - random runs (seeds 1 and 2), alternate run
+   * - DR-4
+     - A registered ``cp_ready`` loses or repeats a beat when ready drops
+       for one cycle
+     - high
+     - ``cp_ready`` loads the output register in the same cycle, with a
+       two-entry skid buffer behind it (3.3)
+     - stall and random runs, sign-off slack of ``cp_ready`` at SS
+   * - DR-5
+     - A configuration packet between two data packets lets the later one
+       read the old group row, and its template write meets a tunnel read
+     - high
+     - Configuration keeps arrival order, waits until every lane is idle
+       and has the table ports to itself (7)
+     - config and random runs
+   * - DR-6
+     - In a backlog of groups of 12 the group row read on arrival has no
+       storage while the packet waits
+     - medium
+     - The group row is read when the packet enters preparation (3.1)
+     - backlog run
+   * - DR-7
+     - The next header overwrites the slot of a short group's last copy
+       stalled before rotation
+     - medium
+     - Three slots a lane, each released after its last copy has passed the
+       rotator (3.3)
+     - stall run
+   * - DR-8
+     - After a reset of the block alone, counters at the allowance overflow
+       a queue and counters at zero starve it
+     - high
+     - Counters reset to zero, and ``cr_active`` tells the queue manager to
+       return credits and drop incomplete copies (8.3)
+     - reset run
+   * - DR-9
+     - The first bump map fed the grid from five rows
+     - high
+     - Sites at (25 + 50i, 25 + 50j), two rows, and the one-row case
+       reported (14.2)
+     - IR run with both source sets
+   * - DR-10
+     - An outline sized from 11,000 um2 of cells starts near 50%
+       utilization
+     - medium
+     - The outline is sized from the scan-mapped synthesized area (11.1)
+     - first synthesis record, floorplan check of placed utilization
+   * - DR-11
+     - A spine from above the center clocks lane 2's port registers 105 to
+       160 ps late
+     - medium
+     - Balanced fishbone trunk from the middle of the north edge (9)
+     - sign-off clocks check, clock spread script
+   * - R2-1
+     - Groups A (queues 0, 1, 2 then 3, 4, 5) and B (1, 2, 0 then 4, 5, 3)
+       alternating, where the issue-time wait gives about one copy a cycle
+     - high
+     - Issue in queue order with per-queue sequence numbers, holding a copy
+       only at its lane's output (6)
+     - alternate run (``alternate_copies_per_cycle``)
+   * - R2-2
+     - Granting the full allowance when ``cr_active`` rises overfills queues
+       that still hold complete copies
+     - high
+     - No credit while ``cr_active`` is low, each queue's free places on the
+       rise, then one credit a drained beat (8.3)
+     - reset run with full queues, overflow flagged by the queue manager
+       model
+   * - R2-3
+     - A source MAC write allowed after the last table read changes an
+       earlier tunneled copy stalled before the editor
+     - high
+     - A configuration packet waits until every earlier copy has completed
+       its last beat (7)
+     - config run with a source MAC write behind a stalled tunneled copy

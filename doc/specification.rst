@@ -1,0 +1,647 @@
+=========================
+Barinas-MRE specification
+=========================
+
+Barinas-MRE is the multicast replication and header edit engine of one
+egress slice of a 51.2 Tb/s switch, which has 64 such slices. For each
+multicast packet it takes the first 64 header bytes and a descriptor from the
+ingress lookup, and sends every copy of the packet, edited, to the egress
+queue manager. The payload stays in the shared buffer, so the block handles
+headers only. It is one flat block, ``barinas_mre``, in ASAP7 at 1.1 GHz,
+with three copy lanes, about 50,000 cells and 11 SRAM macros.
+
+Ports, formats, edits and the outcome of contention are specified in the
+Barinas-MRE interface document and are not repeated here. A reference such as
+"interface 7.1" names a section of that document.
+
+1. Function
+===========
+
+1.1 Normal operation
+--------------------
+
+A header is accepted on the north header stream at most every second cycle.
+It is written to a row of the header store, and its descriptor to the
+descriptor store, in arrival order. When the packet enters the scheduler's
+preparation stage, its group row is read for the first edit row, the copy
+count, the start lane and the queue mask (interface 4.1). The header is then
+read once, staged at the center and written into a free header slot of every
+lane that has a copy of the packet.
+
+The scheduler issues the copies row by row. An edit-bank row holds one copy's
+entry for each lane, so one row issues up to three copies in a cycle, one to
+each lane, and each lane walks its own rows. A copy issues when its queue has a
+credit for each of its beats.
+
+A lane registers the copy's edit entry and, for a tunneled copy, reads the
+outer template from its own tunnel bank. It rotates the header to the copy's
+insertion offset, edits the fields, and computes the outer IPv4 and UDP
+lengths and the IPv4 checksum. It sends one beat per cycle on its copy
+stream. An untunneled copy is one beat and a tunneled copy is two
+(interface 6).
+
+1.2 Configuration
+-----------------
+
+Configuration packets arrive on the header stream, take a header-store row
+like data packets and keep their place in arrival order. Each one writes one
+table row or the source MAC (interface 5), once every earlier copy has left
+the block (section 7).
+
+1.3 Number of lanes
+-------------------
+
+The parameter ``LANES`` sets the size and may be 2 to 4. It is 3 in this
+implementation, which gives three edit banks and three tunnel banks, so 11
+macros in all. The cell counts of the first synthesis for two, three and four
+lanes are recorded in ``runs/``.
+
+2. Units
+========
+
+Each unit is one module in a file of its own under ``rtl/``. The units are
+listed in the following table. A lane's parts, such as its rotator, checksum
+and output stage, are modules of their own inside ``copy_lane``.
+
+====================  ========================================================
+Module                Function
+====================  ========================================================
+``input_stage``       registers the header stream, separates data and
+                      configuration packets, drives ``hdr_ready``
+``header_store``      four SRAM wrappers, write and read slots, row allocation
+``descriptor_store``  256 descriptors in flip-flops, in arrival order
+``group_table``       group table wrapper and its write port
+``copy_scheduler``    preparation, issuing packets, lane row pointers,
+                      per-queue order, issue
+``credit_counters``   16 per-queue beat credit counters
+``edit_bank``         one edit bank wrapper for each lane, read by the scheduler
+``config_writer``     configuration barrier, table writes, source MAC register
+``copy_lane``         header slots, tunnel bank, rotator, field editor, outer
+                      header and checksum, output stage (one for each lane)
+``clock_gate``        wrapper of the ASAP7 ICG cell
+``reset_sync``        two-stage reset synchronizer
+``sram_256x128``      wrapper of ``fakeram_256x128``
+``sram_256x64``       wrapper of ``fakeram_256x64``
+``sram_64x256``       wrapper of ``fakeram7_64x256``
+====================  ========================================================
+
+3. Pipeline
+===========
+
+3.1 Cycles
+----------
+
+The following table gives the cycles of a data packet through an empty block.
+Cycle 0 is the cycle of the header transfer.
+
+=======  ====================================================================
+Cycle    Step
+=======  ====================================================================
+1        header written to its header-store row, descriptor written
+2        packet enters preparation, group table read, header store read
+3        header staged at the center, group row registered
+4        header written into a free slot of each lane with a copy, edit bank
+         read of the first row
+5        edit entries registered, credit and order decision, issue
+6        entry registered in the lane, tunnel bank read
+7 to 9   template registered, rotation, field edit, outer lengths and
+         checksum
+10       output register loaded, first beat valid
+=======  ====================================================================
+
+The first beat is valid in cycle 10 or 11. The bound of interface 8 is 12
+cycles, and the remaining cycles are kept for the long wires of the strip.
+The tunnel read in cycle 6 depends on the edit read in cycle 4, so this part
+of the pipeline cannot be shortened by pipelining.
+
+3.2 Scheduler
+-------------
+
+The scheduler holds two issuing packets, the head and the next, and prepares
+up to two more. Preparation reads the group row, reads and stages the header,
+and fetches the first edit rows, so a prepared packet issues in the cycle
+after an issuing place frees. A copy of the next packet may issue to queue
+``q`` only if ``q`` is not in the head packet's queue mask. The credit and
+order decision is a loop of one cycle and is kept local to the center.
+
+3.3 Center and lane
+-------------------
+
+Each lane is joined to the center by the signals in the following table.
+Directions are seen from the lane. Every output of the center and of the
+lane on this interface is a register.
+
+=====================  ===  ======  =============================================
+Signal                 Dir  Width   Function
+=====================  ===  ======  =============================================
+``slot_wr_en``         in   1       header write into a slot
+``slot_wr_index``      in   2       slot written
+``slot_wr_data``       in   512     staged header
+``slot_release``       out  3       one-cycle pulse when a slot's last copy no
+                                    longer reads it
+``iss_ready``          out  1       an issue may be presented in the next cycle
+``iss_valid``          in   1       issue of one copy
+``iss_slot``           in   2       header slot of the copy
+``iss_last``           in   1       last copy of its packet in this lane
+``iss_entry``          in   128     edit entry (interface 4.2)
+``iss_pointer``        in   40      pointer of the packet's descriptor
+``iss_length``         in   14      length of the packet's descriptor
+``iss_seq``            in   6       sequence number of the copy in its queue
+``emit_count``         in   96      next sequence number allowed to leave,
+                                    6 bits for each queue
+``tpl_wr_en``          in   1       tunnel bank write
+``tpl_wr_addr``        in   6       template row
+``tpl_wr_data``        in   256     template
+``src_mac``            in   48      source MAC register
+``idle``               out  1       the lane holds no copy and no beat
+=====================  ===  ======  =============================================
+
+The lane must take every issue that ``iss_ready`` allowed. The center presents
+no issue to a lane in the cycle after a tunneled copy to that lane, so a lane
+takes at most one beat a cycle into its pipeline. A lane has three header
+slots, for the two issuing packets and one packet whose last copies are still
+in its rotator and editor. The center writes only a free slot, and names it
+in an issue from the cycle after the write.
+
+The lane's output register is loaded or held by ``cp_ready`` in the same
+cycle. A registered copy of ``cp_ready`` stalls the rest of the lane behind a
+two-entry skid buffer. A registered ready alone would lose or repeat a beat
+when ready drops for one cycle.
+
+4. Memories
+===========
+
+Every SRAM is reached through a wrapper with the ports ``clk``, ``ce``,
+``we``, ``addr``, ``wdata`` and ``rdata``. Read data is valid in the cycle
+after the read. The macros have no write mask, and no macro sees a read and a
+write in one cycle. The memories are listed in the following table.
+
+=============  ===================  ==========  ============  =====================================
+Memory         Macro                Count       Size (um)     Contents
+=============  ===================  ==========  ============  =====================================
+header store   ``fakeram_256x128``  4           16.72 x 84.0  256 headers, one row across the four
+group table    ``fakeram_256x64``   1           16.72 x 42.0  256 group rows
+edit bank      ``fakeram_256x128``  one a lane  16.72 x 84.0  the lane's copy entries
+tunnel bank    ``fakeram7_64x256``  one a lane  33.25 x 46.8  64 outer templates, alike in all lanes
+=============  ===================  ==========  ============  =====================================
+
+The 11 macros cover 15,202 um2. The header store is single-port and
+alternates a write slot and a read slot, which limits acceptance to one
+header every two cycles. A row is freed when its header has been read, so the
+256 rows hold waiting headers only.
+
+The 256 waiting descriptors are held in flip-flops, with one clock gate for
+each entry. Their 16,384 flops are the largest group of cells in the block,
+more than half of the estimated 27,000 flops.
+
+The kit's SRAM views are typical only. Every figure here that rests on their
+timing is an estimate.
+
+5. Throughput
+=============
+
+The rates and the latency bound are those of interface 8. The testbench
+measures them with every lane ready and ample credits, over a steady window,
+and prints them as the FIGURE lines of the following table.
+
+==================================  =============  ======================================
+FIGURE line                         Bench run      Traffic
+==================================  =============  ======================================
+``untunneled_copies_per_cycle``     untunneled     groups of six, untunneled
+``tunneled_copies_per_cycle``       workload       peak workload, also used for power
+``first_copy_latency_cycles``       latency        single packets into an empty block
+``alternate_copies_per_cycle``      alternate      two groups of six that put the same
+                                                   queues in different lanes
+``rate_untunneled_N``               sweep          repeated packets to one untunneled
+                                                   group of N copies
+``rate_tunneled_N``                 sweep          repeated packets to one tunneled
+                                                   group of N copies
+==================================  =============  ======================================
+
+A row issues three copies in a cycle. A group of six untunneled copies takes
+two issue cycles, which matches the header store's rate of one header every
+two cycles, so three copies a cycle are sustained for groups of six or more
+that fill every lane. A tunneled copy takes two beats of its lane, so a group
+of three tunneled copies sustains 1.5 copies a cycle. The preparation stage of
+section 3.2 is what keeps the lanes busy between packets.
+
+5.1 Partial rows
+----------------
+
+Each lane's edit bank holds only that lane's copies, so a group of ``n``
+copies whose last row is partial puts ``ceil(n / LANES)`` copies into one lane
+for each packet. A lane sends one beat a cycle, and the header store gives one
+header every two cycles, so repeated packets to one group of ``b``-beat copies
+are bounded at
+
+.. code-block:: text
+
+   R(n) = n / max(2, b * ceil(n / LANES))
+
+copies a cycle. For untunneled copies this is ``n / ceil(n / LANES)``. No
+schedule removes the bound while each lane's bank holds its own copies.
+Storing every entry in every lane would cut the table from 768 entries to
+256. The start lane lets the configuration place the partial rows of
+different groups in different lanes, and the bypass of section 3.2 fills them
+when the next packet's queues differ. The bounds at three lanes are given in
+the following table.
+
+===========  =====  ===============  =====  ======================
+Copies       Beats  ceil(n / 3)      Bound  FIGURE line (sweep)
+===========  =====  ===============  =====  ======================
+6            1      2                3.00   ``rate_untunneled_6``
+7            1      3                2.33   ``rate_untunneled_7``
+8            1      3                2.67   ``rate_untunneled_8``
+9            1      3                3.00   ``rate_untunneled_9``
+10           1      4                2.50   ``rate_untunneled_10``
+11           1      4                2.75   ``rate_untunneled_11``
+12           1      4                3.00   ``rate_untunneled_12``
+3            2      1                1.50   ``rate_tunneled_3``
+4            2      2                1.00   ``rate_tunneled_4``
+5            2      2                1.25   ``rate_tunneled_5``
+6            2      2                1.50   ``rate_tunneled_6``
+===========  =====  ===============  =====  ======================
+
+The measured rates are recorded in ``runs/`` for each sweep run, beside these
+bounds. The sweep run fails on a wrong beat only, not on a rate below its
+bound.
+
+6. Ordering
+===========
+
+Copies to one queue leave in packet order (interface 7.2). Two rules give
+this order, one at issue and one at the lane outputs.
+
+At issue, a copy of the next packet may go to queue ``q`` only if the head
+packet has no copy to ``q``. Copies to each queue therefore issue in packet
+order.
+
+At the outputs, each copy carries a sequence number taken from a 6-bit issue
+counter of its queue. Copies issued in the same cycle are numbered in lane
+order. The center keeps an emit counter for each queue and advances it at the
+end of every cycle in which a lane hands off the last beat of a copy to that
+queue. A lane raises ``cp_valid`` for a copy's first beat only if the copy's
+sequence number equals its queue's emit count in the cycle in which the
+output register is loaded. The second beat of a tunneled copy needs no check,
+because both beats leave one lane back to back.
+
+A copy is thus held only at its lane's output, and only until the copy before
+it to the same queue has left another lane. The center never holds an issue
+because another lane has a copy to the same queue in flight. An issue-time
+wait of that kind cut the rate to about one copy a cycle when consecutive
+packets put the same queues in different lanes, which is the case that the
+alternate run measures.
+
+The hold cannot deadlock. Sequence numbers follow one issue order across the
+block, and each lane keeps its copies in that order. The oldest copy in the
+block is at the head of its lane, and its predecessor in its queue has
+already left, so it leaves as soon as its ``cp_ready`` is high.
+
+The counters wrap at 64, so fewer than 64 copies to one queue may lie between
+issue and hand-off. A lane holds at most one beat in each pipeline stage and
+two in its skid buffer, which keeps three lanes far below that.
+
+7. Configuration barrier
+========================
+
+A configuration packet leaves the arrival order only when no packet is
+issuing, no issue is in flight and every lane reports ``idle``, that is, when
+every copy of every earlier packet has completed its last beat at the copy
+port. It then has the table ports to itself and writes its row. Later packets
+wait behind it, so each packet is edited with the tables as they were when it
+was accepted.
+
+Waiting for the last table read alone is not enough. The source MAC is read
+in the field editor, so a write allowed after the last table read could
+change an earlier tunneled copy that was stalled before the editor. The
+config run checks a source MAC write behind such a stalled copy.
+
+The source MAC register is held in ``config_writer``, is not reset, and is
+broadcast to every lane. A configuration packet drains the lanes, which
+costs about one pipeline depth of issue cycles for each configuration write.
+
+8. Credits and reset
+====================
+
+8.1 Credits
+-----------
+
+The block keeps one beat credit counter for each of the 16 queues. A copy
+takes its credits at issue, one for an untunneled copy and two for a tunneled
+one. Returned credits on ``cr_count`` are registered and counted only while
+``cr_active`` is high. ``cr_active`` is a register.
+
+8.2 Reset
+---------
+
+``rst_n`` is asynchronous at the port. ``reset_sync`` synchronizes it in two
+flops, and one further register for each unit carries it to that unit, where
+it acts as a synchronous reset. No flop has an asynchronous reset, because
+the scan flops have none. The entry and exit delays are those of
+interface 9. Control state and credit counters are reset, while the tables,
+the source MAC and data-path registers are not.
+
+8.3 Queue manager after reset
+-----------------------------
+
+The credit counters reset to zero. ``cr_active`` is low in reset and rises
+when the block leaves reset. The queue manager returns no credit while
+``cr_active`` is low and drops every copy whose last beat it has not
+received. When ``cr_active`` rises it returns only the free places of each
+queue, and after that one credit for each beat that drains (interface 7.1).
+Granting the full allowance on the rise would overfill a queue that still
+holds complete copies. The reset run resets the block with full queues
+against a queue manager model that flags overflow.
+
+9. Clocking
+===========
+
+The block has one clock port, ``clk``, and two clocks are defined on it, as
+given in the following table. The chip's clock controller puts the shift
+clock on ``clk`` in scan shift, so the block has one clock tree and no clock
+mux. The two clocks never run together, and no path crosses between them.
+
+=============  ======  ========  ============================================
+Clock          Mode    Period    Source
+=============  ======  ========  ============================================
+``core_clk``   func    909 ps    ``clk``
+``shift_clk``  shift   10 ns     ``clk``, asynchronous to ``core_clk``
+=============  ======  ========  ============================================
+
+``clk`` enters at the middle of the north edge. A balanced fishbone trunk on
+M6 and M7 carries it from the pin to taps along the strip, with the same
+length of wire and the same buffering from the root to every tap. The tree
+builder builds the local trees below the taps with a bound on skew. A single
+spine from above the center would clock lane 2's port registers 105 to 160 ps
+after the center's.
+
+Registers on port paths must be clocked within 30 ps of their mean arrival,
+at SS and at FF. Port budgets count from that mean arrival. The SRAM clock
+pins are kept off the tree builder's macro tree and are joined to the register
+tree afterwards, so each macro is clocked with the flops around it.
+
+Clock gates are ASAP7 ICG cells behind ``clock_gate``, one for each pipeline
+stage of each lane and one for each descriptor entry. Their test enable is
+``scan_en``, so every gate is open in shift.
+
+10. Scan
+========
+
+The block has full scan. Plain flops are replaced after the floorplan by
+``SDFH`` scan flops of the same drive and Vt, and are stitched by location
+into 32 chains after a first global placement. The chains are balanced within
+one flop. Each chain runs from ``scan_in[c]`` on the north edge to
+``scan_out[c]`` on the south edge. ``SDFH`` has only a QN output, so a chain
+inverts the data it shifts. No chain ends on the first stage of a
+synchronizer.
+
+Shift runs at 100 MHz with ``scan_en`` high. With the estimated 27,000 flops,
+a chain holds about 844 flops and one load takes about 8.4 us. Shift has its
+own mode, port budgets and hold repair. The scan ports are declared in the
+RTL, with ``scan_out`` tied low until the chains are stitched.
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is a strip about five times as wide as it is tall, sized for a
+starting utilization of 46%. The core area and its sides are
+
+.. code-block:: text
+
+   A_core = (A_cells + A_taps + A_macros) / 0.46
+   W      = sqrt(5 * A_core)
+   H      = sqrt(A_core / 5)
+
+where ``A_cells`` is the synthesized cell area with every flop counted as its
+scan flop. The first estimate is given in the following table.
+
+===============================  =======================
+Quantity                         First estimate
+===============================  =======================
+cells                            55,000 to 60,000
+``A_cells``                      12,600 to 13,500 um2
+``A_macros``                     15,202 um2
+``A_core``                       about 62,000 um2
+``W`` x ``H``                    about 557 x 111 um
+===============================  =======================
+
+The frozen outline comes from the same formula applied to the first
+synthesis, whose figures are recorded in ``runs/``. Utilization and aspect
+are fixed from then on.
+
+11.2 Arrangement
+----------------
+
+From west to east the strip holds lane 0, the center, lane 1 and lane 2. The
+center lies under the north header pins and holds the header store as two
+facing pairs, the edit banks, the group table, the scheduler and the
+descriptor store. Each lane column holds its tunnel bank, header slots,
+rotator and editor, with its copy port pins on the south edge directly below.
+The header bus leaves the center once to the west and once to the east, so
+no cut across the strip carries more than one copy of the 512-bit word. Its
+512 horizontal tracks take 24.6 um of M4 at the 48 nm pitch, or about 12 um
+of M4 and 16 um of M6 when split between them.
+
+The macros stand upright, in R0 or MY only, because their pins lie on M4
+along one edge. Their pins face logic channels. An 84 um macro leaves 27 um of
+rows in the 111 um height. Macros are placed by script from the data flow,
+and pins by query for each edge.
+
+12. Pins
+========
+
+Signals are routed on M1 to M7. Pins are placed on the north and south edges
+only, on M5, the vertical layer that the pin placer uses for those edges. The pins on each edge are counted in the following table.
+
+======  =================================================  ======
+Edge    Ports                                              Pins
+======  =================================================  ======
+north   ``hdr_data`` 512, ``hdr_desc`` 64, ``hdr_valid``,    613
+        ``hdr_ready``, ``clk``, ``rst_n``, ``scan_en``,
+        ``scan_in`` 32
+south   3 x (``cp_data`` 512, ``cp_desc`` 68,              1,811
+        ``cp_valid``, ``cp_ready``), ``cr_count`` 32,
+        ``cr_active``, ``scan_out`` 32
+======  =================================================  ======
+
+With a free track between neighbouring pins, a pin takes two tracks. The
+sites that the 557 um south edge offers are given in the following table.
+
+======  =====  =========  =============  ============
+Layer   Dir    Pitch      Pin spacing    Pin sites
+======  =====  =========  =============  ============
+M5      V      48 nm      96 nm          5,802
+M7      V      64 nm      128 nm         4,351
+both                                     10,153
+======  =====  =========  =============  ============
+
+On M5 alone the 1,811 south pins fill 31% of the sites, and a lane's 582
+pins need 56 um of edge under their lane column. M7 is the second vertical
+layer, and with the pins alternated between the two layers they fill 18% of
+the sites and a lane's group needs 37 um. The 613 north pins need 59 um on
+M5 alone, within the center column, whose seven 84 um macros side by side
+already span 117 um.
+
+13. Timing budgets
+==================
+
+The core clock period of section 9 must be met at SS (0.63 V, 100 C), and
+hold also at FF. Setup uncertainty is 27 ps and hold uncertainty 8 ps, so
+882 ps are left in a cycle. Every input is registered before it reaches logic, except
+``cp_ready``, and every output leaves a register. The port budgets and what
+they leave inside the block are given in the following table. The last column
+also allows for a port register clocked at the edge of the 30 ps window.
+
+==================================  =============  ===========  ==========
+Ports                               Budget         Left inside  With skew
+==================================  =============  ===========  ==========
+header stream inputs                input 410 ps   472 ps       442 ps
+``cr_count``                        input 455 ps   427 ps       397 ps
+``cp_ready`` to output registers    input 455 ps   427 ps       397 ps
+every output                        output 365 ps  517 ps       487 ps
+==================================  =============  ===========  ==========
+
+The header stream inputs are ``hdr_valid``, ``hdr_data`` and ``hdr_desc``.
+The outputs are ``cp_valid``, ``cp_data``, ``cp_desc``, ``cr_active`` and
+``hdr_ready``. ``hdr_ready``, whose budget is left to the design, is given
+the outputs' budget.
+
+``cp_ready`` is held to the credits' budget because the same queue manager
+drives it. Of its 397 ps, about 30 ps go to the flops' setup, and the rest
+covers the pin's buffer, the wire into the lane and the load enable of the
+lane's 581 output registers. In the constraints every input is driven by a ``BUFx4`` cell and every
+port carries a 4 fF load.
+
+Inside the block a stage has about 800 ps for logic and wire, after a flop's
+clock-to-output of about 50 ps and its setup. The macros' typical view gives
+218 ps from clock to read data, and 50 ps of setup and of hold on their
+inputs, all estimates. Read data is therefore registered before heavy logic,
+and macro inputs are driven from registers or shallow logic. The 50 ps of
+hold at every corner is met with delay buffers on the macro inputs.
+
+14. Power
+=========
+
+14.1 Power figures
+------------------
+
+For power and IR drop each macro is charged a fixed power at one access per
+cycle. The charges are given in the following table.
+
+=====================  =====  ==========  ==========
+Macro                  Count  Each (mW)   Total (mW)
+=====================  =====  ==========  ==========
+``fakeram_256x128``    7      4.0         28.0
+``fakeram7_64x256``    3      4.0         12.0
+``fakeram_256x64``     1      2.5         2.5
+all macros             11                 42.5
+=====================  =====  ==========  ==========
+
+The cells' power is taken from the peak workload, back-to-back packets to
+groups that fill every lane with every copy tunneled and random header and
+template bytes. Its activity comes from the workload run of the testbench,
+and the resulting power is recorded in ``runs/``.
+
+14.2 Power grid
+---------------
+
+VDD and VSS bumps sit on a staggered array at (25 + 50i, 25 + 50j) um in
+block coordinates, with VDD where i + j is even and VSS where it is odd. Each
+bump feeds the M9 straps of its rail under a 20 um pad. Over a 557 x 111 um
+outline the array gives two rows, at y = 25 and 75 um, of 11 sites each. Each
+rail then has 11 bumps, one every 100 um in a row and offset by 50 um between
+rows.
+
+A bump is counted as a feed point only where its pad lies over the outline,
+so its centre must lie between y = 10 and 101 um. That 91 um band holds two
+rows at the planned offset but only one at some others. With the single row
+at y = 25 um, the VSS bumps stand 75 um from the west end and 82 um from the
+east end, and the north edge is 86 um from the row.
+
+The grid is built from these layers:
+
+* M8 and M9 carry power only, as a dense mesh that spreads current along the
+  strip to its ends.
+* M7 straps join the mesh to M5 and M6 straps.
+* M5 and M6 straps are sparse over the lanes' rotators, which need M2 to M5
+  for their mux trees, and denser over the center.
+* M1 and M2 rails feed the cell rows.
+* Each macro is joined on M5 over its M4 supply pins.
+
+14.3 IR drop
+------------
+
+The specification's limit is 3% static drop per rail at 1.25 times the peak
+workload's power. Static drop is linear in current, so the limit is 2.4% per
+rail at the workload's power, which is 16.8 mV at the 0.70 V of the TT
+corner. The IR run reports the drop with the planned two rows and with the
+row at y = 25 um alone, and both figures are recorded in ``runs/``.
+
+15. Vt mix
+==========
+
+SLVT cells may make up at most 32% of the cells. RVT and LVT cells are free.
+The project's own script measures the share on the final netlist.
+
+16. Modes
+=========
+
+The block has two modes, given in the following table. Each mode has its own
+constraints file.
+
+======  =============  ===========  ==========================================
+Mode    Clock          ``scan_en``  Use
+======  =============  ===========  ==========================================
+func    ``core_clk``   low          normal operation
+shift   ``shift_clk``  high         loading and unloading the scan chains
+======  =============  ===========  ==========================================
+
+The flow itself times one constraints file with ``scan_en`` left free, so
+that shift paths also get hold repair. Sign-off holds ``scan_en`` in each
+mode by case analysis.
+
+17. Sign-off
+============
+
+The block is signed off at one flat level, ``barinas_mre``, against the
+locked limits in ``signoff/barinas_mre.limits.toml``. The design has no
+hierarchy of hardened blocks, so flat timing across a hierarchy does not
+apply. The sign-off command measures the items in the following table.
+
+=================  ===============================================================
+Group              Measured
+=================  ===============================================================
+function           testbench on RTL and netlists, coverage, mutants, the
+                   bench's FIGURE lines against the goals
+logic              equivalence, netlist structure, the reset synchronizer crossing
+timing             setup and hold in func and shift at SS and FF with extracted
+                   parasitics and 5% OCV, port budgets, clock arrival at port
+                   registers, slew, capacitance and fanout
+layout             placement, routing, antennas, the power grid, power on the
+                   workload, static IR drop
+decks              DRC and LVS
+=================  ===============================================================
+
+The project's own scripts measure the rest, as listed in the following
+table. Their results are recorded in ``runs/``.
+
+=====================================  ==========================================
+Script                                 Measured
+=====================================  ==========================================
+floorplan and scan check               utilization and aspect, keep-outs, pin
+                                       sides, macro orientation, routing layers,
+                                       32 chains balanced within one flop
+Vt share                               SLVT share of the cells
+clock spread                           skew and insertion at the port registers,
+                                       header inputs against lane 0 and lane 2
+                                       outputs
+scan shift simulation                  a pattern shifted through every chain
+reset simulation                       four-state run in which no control output
+                                       is unknown after reset
+=====================================  ==========================================
+
+Timing through the macros at SS and FF rests on their typical view, so slack
+on those paths is an estimate.
