@@ -19,7 +19,6 @@
     "rtl/input_stage.sv",
     "rtl/ipv4_checksum.sv",
     "rtl/lane_output.sv",
-    "rtl/order_counters.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_256x64.sv",

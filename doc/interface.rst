@@ -55,9 +55,10 @@ packet header. The upstream must hold ``hdr_valid``, ``hdr_data`` and
 ``hdr_desc`` stable from the cycle in which it raises ``hdr_valid`` until the
 transfer.
 
-``hdr_ready`` is low in the cycle that follows a transfer, so at most one
-header is accepted every two cycles. It is also low while the block is in
-reset and while 256 accepted headers wait for their copies to start.
+``hdr_ready`` is high in at most every second cycle and is always low in
+the cycle that follows a transfer, so at most one header is accepted every
+two cycles. It is also low while the block is in reset and while 256
+accepted headers wait for their copies to start.
 
 The descriptor fields are given in the following table.
 
@@ -308,7 +309,8 @@ configuration against data            section 5: applied between the packets aro
 table write against table read        never in one cycle; the write waits for all
                                       earlier copies, later reads wait for the write
 two configuration writes to one row   the later packet's value stays
-credits returned against issue        a returned credit may be used from the next cycle
+credits returned against issue        a returned credit may be used from the second cycle
+                                      after its return
 two copies to one queue               section 7.2
 source MAC write behind a stalled     the stalled copy keeps the old source MAC,
 copy                                  because the write waits for it to complete

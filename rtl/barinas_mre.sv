@@ -41,7 +41,6 @@ module barinas_mre #(
   logic             rst_scheduler_q;
   logic             rst_config_q;
   logic             rst_credit_q;
-  logic             rst_order_q;
   logic [LANES-1:0] rst_lane_q;
 
   reset_sync u_reset_sync (
@@ -56,7 +55,6 @@ module barinas_mre #(
     rst_scheduler_q <= rst;
     rst_config_q    <= rst;
     rst_credit_q    <= rst;
-    rst_order_q     <= rst;
     rst_lane_q      <= {LANES{rst}};
   end
 
@@ -69,7 +67,7 @@ module barinas_mre #(
   logic [63:0]  accept_desc;
   logic         write_slot;
   logic [7:0]   write_row;
-  logic [7:0]   head_row;
+  logic [7:0]   head_row_next;
   logic [8:0]   waiting;
   logic         queue_empty;
   logic [63:0]  queue_desc;
@@ -94,27 +92,27 @@ module barinas_mre #(
   );
 
   header_store u_header_store (
-    .clk         (clk),
-    .rst         (rst_header_q),
-    .write       (accept),
-    .write_data  (accept_data),
-    .write_row   (write_row),
-    .pop         (pop),
-    .read        (header_read),
-    .head_row    (head_row),
-    .waiting     (waiting),
-    .empty       (queue_empty),
-    .read_data   (header_data)
+    .clk           (clk),
+    .rst           (rst_header_q),
+    .write         (accept),
+    .write_data    (accept_data),
+    .write_row     (write_row),
+    .pop           (pop),
+    .read          (header_read),
+    .head_row_next (head_row_next),
+    .waiting       (waiting),
+    .empty         (queue_empty),
+    .read_data     (header_data)
   );
 
   descriptor_store u_descriptor_store (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .write      (accept),
-    .write_row  (write_row),
-    .write_desc (accept_desc),
-    .head_row   (head_row),
-    .head_desc  (queue_desc)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .write         (accept),
+    .write_row     (write_row),
+    .write_desc    (accept_desc),
+    .head_row_next (head_row_next),
+    .head_desc     (queue_desc)
   );
 
   // ------------------------------------------------------------------
@@ -175,6 +173,7 @@ module barinas_mre #(
   logic [6*LANES-1:0]   iss_seq;
   logic [47:0]          enough;
   logic [63:0]          take;
+  logic [15:0]          touched;
   logic                 config_pending;
   logic [511:0]         config_header;
   logic                 config_done;
@@ -213,6 +212,7 @@ module barinas_mre #(
     .iss_seq        (iss_seq),
     .enough         (enough),
     .take           (take),
+    .touched        (touched),
     .config_pending (config_pending),
     .config_header  (config_header),
     .config_done    (config_done)
@@ -251,10 +251,8 @@ module barinas_mre #(
   );
 
   // ------------------------------------------------------------------
-  // Credits and order
+  // Credits
   // ------------------------------------------------------------------
-
-  logic [95:0] emit_count;
 
   credit_counters #(
     .LANES (LANES)
@@ -264,53 +262,49 @@ module barinas_mre #(
     .cr_count  (cr_count),
     .cr_active (cr_active),
     .take      (take),
+    .touched   (touched),
     .enough    (enough)
-  );
-
-  order_counters #(
-    .LANES (LANES)
-  ) u_order_counters (
-    .clk        (clk),
-    .rst        (rst_order_q),
-    .cp_valid   (cp_valid),
-    .cp_ready   (cp_ready),
-    .cp_desc    (cp_desc),
-    .emit_count (emit_count)
   );
 
   // ------------------------------------------------------------------
   // Copy lanes
   // ------------------------------------------------------------------
 
+  // Every lane sees the registered last-beat pulses of all lanes and
+  // counts those of the others in its own emit counters.
+  logic [16*LANES-1:0] lane_done;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     copy_lane #(
-      .LANE (lane)
+      .LANE  (lane),
+      .LANES (LANES)
     ) u_copy_lane (
-      .clk           (clk),
-      .rst           (rst_lane_q[lane]),
-      .scan_en       (scan_en),
-      .slot_wr_en    (slot_wr_en[lane]),
-      .slot_wr_index (slot_wr_index[2 * lane +: 2]),
-      .slot_wr_data  (slot_wr_data),
-      .slot_release  (slot_release[3 * lane +: 3]),
-      .iss_ready     (iss_ready[lane]),
-      .iss_valid     (iss_valid[lane]),
-      .iss_slot      (iss_slot[2 * lane +: 2]),
-      .iss_last      (iss_last[lane]),
-      .iss_entry     (iss_entry[128 * lane +: 128]),
-      .iss_pointer   (iss_pointer[40 * lane +: 40]),
-      .iss_length    (iss_length[14 * lane +: 14]),
-      .iss_seq       (iss_seq[6 * lane +: 6]),
-      .emit_count    (emit_count),
-      .tpl_wr_en     (tpl_wr_en),
-      .tpl_wr_addr   (tpl_wr_addr),
-      .tpl_wr_data   (tpl_wr_data),
-      .src_mac       (src_mac),
-      .idle          (lane_idle[lane]),
-      .cp_valid      (cp_valid[lane]),
-      .cp_ready      (cp_ready[lane]),
-      .cp_data       (cp_data[512 * lane +: 512]),
-      .cp_desc       (cp_desc[68 * lane +: 68])
+      .clk             (clk),
+      .rst             (rst_lane_q[lane]),
+      .scan_en         (scan_en),
+      .slot_wr_en      (slot_wr_en[lane]),
+      .slot_wr_index   (slot_wr_index[2 * lane +: 2]),
+      .slot_wr_data    (slot_wr_data),
+      .slot_release    (slot_release[3 * lane +: 3]),
+      .iss_ready       (iss_ready[lane]),
+      .iss_valid       (iss_valid[lane]),
+      .iss_slot        (iss_slot[2 * lane +: 2]),
+      .iss_last        (iss_last[lane]),
+      .iss_entry       (iss_entry[128 * lane +: 128]),
+      .iss_pointer     (iss_pointer[40 * lane +: 40]),
+      .iss_length      (iss_length[14 * lane +: 14]),
+      .iss_seq         (iss_seq[6 * lane +: 6]),
+      .done            (lane_done[16 * lane +: 16]),
+      .peer_done       (lane_done),
+      .tpl_wr_en       (tpl_wr_en),
+      .tpl_wr_addr     (tpl_wr_addr),
+      .tpl_wr_data     (tpl_wr_data),
+      .src_mac         (src_mac),
+      .idle            (lane_idle[lane]),
+      .cp_valid        (cp_valid[lane]),
+      .cp_ready        (cp_ready[lane]),
+      .cp_data         (cp_data[512 * lane +: 512]),
+      .cp_desc         (cp_desc[68 * lane +: 68])
     );
   end
 

@@ -4,42 +4,42 @@
 // ------------------------------------------------------------------
 
 module copy_lane #(
-  /* verilator lint_off UNUSEDPARAM */
-  parameter int LANE = 0
-  /* verilator lint_on UNUSEDPARAM */
+  parameter int LANE  = 0,
+  parameter int LANES = 3
 ) (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic         scan_en,
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                scan_en,
 
-  input  logic         slot_wr_en,
-  input  logic [1:0]   slot_wr_index,
-  input  logic [511:0] slot_wr_data,
-  output logic [2:0]   slot_release,
+  input  logic                slot_wr_en,
+  input  logic [1:0]          slot_wr_index,
+  input  logic [511:0]        slot_wr_data,
+  output logic [2:0]          slot_release,
 
-  output logic         iss_ready,
-  input  logic         iss_valid,
-  input  logic [1:0]   iss_slot,
-  input  logic         iss_last,
+  output logic                iss_ready,
+  input  logic                iss_valid,
+  input  logic [1:0]          iss_slot,
+  input  logic                iss_last,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [127:0] iss_entry,
+  input  logic [127:0]        iss_entry,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [39:0]  iss_pointer,
-  input  logic [13:0]  iss_length,
-  input  logic [5:0]   iss_seq,
+  input  logic [39:0]         iss_pointer,
+  input  logic [13:0]         iss_length,
+  input  logic [5:0]          iss_seq,
 
-  input  logic [95:0]  emit_count,
+  output logic [15:0]         done,
+  input  logic [16*LANES-1:0] peer_done,
 
-  input  logic         tpl_wr_en,
-  input  logic [5:0]   tpl_wr_addr,
-  input  logic [255:0] tpl_wr_data,
-  input  logic [47:0]  src_mac,
-  output logic         idle,
+  input  logic                tpl_wr_en,
+  input  logic [5:0]          tpl_wr_addr,
+  input  logic [255:0]        tpl_wr_data,
+  input  logic [47:0]         src_mac,
+  output logic                idle,
 
-  output logic         cp_valid,
-  input  logic         cp_ready,
-  output logic [511:0] cp_data,
-  output logic [67:0]  cp_desc
+  output logic                cp_valid,
+  input  logic                cp_ready,
+  output logic [511:0]        cp_data,
+  output logic [67:0]         cp_desc
 );
 
   localparam logic [1:0] VLAN_PUSH = 2'd1;
@@ -377,6 +377,8 @@ module copy_lane #(
   logic [511:0] finish_data;
   logic         finish_outer;
   logic [5:0]   finish_seq;
+  logic [5:0]   finish_seq_before;
+  logic [15:0]  finish_select;
   desc_t        finish_desc;
   logic [15:0]  checksum;
   logic [511:0] finished;
@@ -407,6 +409,10 @@ module copy_lane #(
     finish_outer <= rotate.outer;
     finish_seq   <= rotate.seq;
     finish_desc  <= rotate_desc;
+
+    // Order check inputs, ready before the beat reaches the port
+    finish_seq_before <= rotate.seq - 6'd1;
+    finish_select     <= 16'd1 << rotate.desc.egress_queue;
   end
 
   ipv4_checksum u_checksum (
@@ -426,20 +432,26 @@ module copy_lane #(
 
   // -- Output -------------------------------------------------------
 
-  lane_output u_output (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .push       (push),
-    .beat_data  (finished),
-    .beat_desc  (finish_desc),
-    .beat_seq   (finish_seq),
-    .emit_count (emit_count),
-    .cp_ready   (cp_ready),
-    .cp_valid   (cp_valid),
-    .cp_data    (cp_data),
-    .cp_desc    (cp_desc),
-    .occupancy  (occupancy)
+  lane_output #(
+    .LANE  (LANE),
+    .LANES (LANES)
+  ) u_output (
+    .clk             (clk),
+    .rst             (rst),
+    .scan_en         (scan_en),
+    .push            (push),
+    .beat_data       (finished),
+    .beat_desc       (finish_desc),
+    .beat_seq        (finish_seq),
+    .beat_seq_before (finish_seq_before),
+    .beat_select     (finish_select),
+    .cp_ready        (cp_ready),
+    .cp_valid        (cp_valid),
+    .cp_data         (cp_data),
+    .cp_desc         (cp_desc),
+    .done            (done),
+    .peer_done       (peer_done),
+    .occupancy       (occupancy)
   );
 
 endmodule

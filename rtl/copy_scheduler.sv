@@ -46,9 +46,11 @@ module copy_scheduler #(
   output logic [14*LANES-1:0]   iss_length,
   output logic [6*LANES-1:0]    iss_seq,
 
-  // Credits: flags credit >= 1, >= 2 and >= 2 * LANES of each queue
+  // Credits: three flags a queue, room for a copy of one beat, of two
+  // beats, and for every copy of a cycle
   input  logic [47:0]           enough,
   output logic [63:0]           take,
+  output logic [15:0]           touched,
 
   // Configuration packet at the head
   output logic                  config_pending,
@@ -302,7 +304,6 @@ module copy_scheduler #(
     edit_fetch u_edit_fetch (
       .clk         (clk),
       .rst         (rst),
-      .head_place  (head_q),
       .advance     (advance),
       .land        (group_land_q),
       .land_place  (group_place_q),
@@ -356,12 +357,12 @@ module copy_scheduler #(
   // Credit decision
   // ------------------------------------------------------------------
 
-  // A queue holding at least 2 * LANES credits covers every copy that one
-  // cycle can issue to it. Below that, a queue takes at most one copy a
-  // cycle: the first candidate to it, in priority order, whose own beats
-  // its credits cover. The head packet's candidates rank before the next
-  // packet's, and lower lanes first. All of it comes from registers, so
-  // the grants are a few gates behind the credit flags.
+  // A queue whose high flag is set covers every copy that one cycle can
+  // issue to it. Otherwise it takes at most one copy a cycle: the first
+  // candidate to it, in priority order, whose own beats its flags cover.
+  // The head packet's candidates rank before the next packet's, and lower
+  // lanes first. Every input is a register, so the grants are a few
+  // gates behind the credit flags.
   logic [LANES-1:0]       head_own;
   logic [LANES-1:0]       head_high;
   logic [LANES-1:0]       next_own;
@@ -430,19 +431,25 @@ module copy_scheduler #(
   // counter adds the last cycle's copies one cycle late, so the number a
   // lane can get is prepared from registers and the grants of the lanes
   // before it only pick one.
+  localparam int EARLIER_BITS = $clog2(LANES);
+
   logic [5:0] issued_plus [16][LANES];
 
   always_comb begin
-    logic [1:0] head_earlier;
-    logic [1:0] next_earlier;
+    logic [EARLIER_BITS-1:0] head_earlier;
+    logic [EARLIER_BITS-1:0] next_earlier;
+    logic                    head_same;
+    logic                    next_same;
     for (int lane = 0; lane < LANES; lane++) begin
-      head_earlier = 2'd0;
-      next_earlier = 2'd0;
+      head_earlier = '0;
+      next_earlier = '0;
       for (int other = 0; other < lane; other++) begin
-        head_earlier = head_earlier + {1'b0, (head_grant[other] & head_hit[other][head_queue[lane]])
-                                             | (next_grant[other] & next_hit[other][head_queue[lane]])};
-        next_earlier = next_earlier + {1'b0, (head_grant[other] & head_hit[other][next_queue[lane]])
-                                             | (next_grant[other] & next_hit[other][next_queue[lane]])};
+        head_same    = (head_grant[other] & head_hit[other][head_queue[lane]])
+                       | (next_grant[other] & next_hit[other][head_queue[lane]]);
+        next_same    = (head_grant[other] & head_hit[other][next_queue[lane]])
+                       | (next_grant[other] & next_hit[other][next_queue[lane]]);
+        head_earlier = head_earlier + EARLIER_BITS'(head_same);
+        next_earlier = next_earlier + EARLIER_BITS'(next_same);
       end
       seq_number[lane] = head_grant[lane] ? issued_plus[head_queue[lane]][head_earlier]
                                           : issued_plus[next_queue[lane]][next_earlier];
@@ -488,6 +495,15 @@ module copy_scheduler #(
     end
 
     assign take[4 * queue +: 4] = beats;
+  end
+
+  // Queues granted a copy this cycle, found without the beat count
+  always_comb begin
+    touched = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      touched = touched | ({16{head_grant[lane]}} & head_hit[lane])
+                        | ({16{next_grant[lane]}} & next_hit[lane]);
+    end
   end
 
   // ------------------------------------------------------------------
@@ -682,6 +698,13 @@ module copy_scheduler #(
 
   logic [1:0] head_after;
   logic [1:0] next_after;
+  logic       head_left;
+  logic       next_left;
+  logic       land_some;
+  logic       head_counted;
+  logic       next_counted;
+  logic       head_open_stay;
+  logic       head_open_moved;
   logic       head_open_next;
 
   assign head_after = head_q + 2'(advance);
@@ -689,33 +712,26 @@ module copy_scheduler #(
 
   // Both outcomes of the advance are prepared, the remaining counts of
   // the head and next places being compared before the late grants.
-  logic head_open_stay;
-  logic head_open_moved;
-  logic head_counted;
-  logic next_counted;
-  logic land_some;
-
   always_comb begin
-    land_some       = 1'b0;
-    head_open_stay  = 1'b0;
-    head_open_moved = 1'b0;
+    head_left = 1'b0;
+    next_left = 1'b0;
+    land_some = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
-      land_some       = land_some | (land_copies[lane] != 6'd0);
-      head_open_stay  = head_open_stay
-                        | ~(remaining_q[head_q][lane] == 6'd0
-                            | (remaining_q[head_q][lane] == 6'd1 & head_grant[lane]));
-      head_open_moved = head_open_moved
-                        | ~(remaining_q[next_place][lane] == 6'd0
-                            | (remaining_q[next_place][lane] == 6'd1 & next_grant[lane]));
+      head_left = head_left | ~(remaining_q[head_q][lane] == 6'd0
+                                | (remaining_q[head_q][lane] == 6'd1 & head_grant[lane]));
+      next_left = next_left | ~(remaining_q[next_place][lane] == 6'd0
+                                | (remaining_q[next_place][lane] == 6'd1 & next_grant[lane]));
+      land_some = land_some | (land_copies[lane] != 6'd0);
     end
-    head_counted    = group_land_q & (group_place_q == head_q);
-    next_counted    = group_land_q & (group_place_q == next_place);
-    head_open_stay  = used_q[head_q]
-                      & (~grouped_next[head_q] | (head_counted ? land_some : head_open_stay));
-    head_open_moved = used_next[next_place]
-                      & (~grouped_next[next_place] | (next_counted ? land_some : head_open_moved));
-    head_open_next  = advance ? head_open_moved : head_open_stay;
   end
+
+  assign head_counted    = group_land_q & (group_place_q == head_q);
+  assign next_counted    = group_land_q & (group_place_q == next_place);
+  assign head_open_stay  = used_q[head_q]
+                           & (~grouped_next[head_q] | (head_counted ? land_some : head_left));
+  assign head_open_moved = used_next[next_place]
+                           & (~grouped_next[next_place] | (next_counted ? land_some : next_left));
+  assign head_open_next  = advance ? head_open_moved : head_open_stay;
 
   always_ff @(posedge clk) begin
     if (rst) begin

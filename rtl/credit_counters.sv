@@ -16,6 +16,7 @@ module credit_counters #(
   // Scheduler: credits taken, and flags for one copy of one beat, one
   // copy of two beats, and every copy of the cycle
   input  logic [63:0]  take,
+  input  logic [15:0]  touched,
   output logic [47:0]  enough
 );
 
@@ -77,7 +78,7 @@ module credit_counters #(
       end else begin
         credit_q <= total;
         taken_q  <= taken;
-        busy_q   <= taken != 4'd0;
+        busy_q   <= touched[queue];
         above_q  <= {total >= 8'(2 * MOST), total >= 8'd2, total >= 8'd1};
       end
     end

@@ -11,12 +11,15 @@ module descriptor_store (
   input  logic [7:0]  write_row,
   input  logic [63:0] write_desc,
 
-  input  logic [7:0]  head_row,
+  input  logic [7:0]  head_row_next,
   output logic [63:0] head_desc
 );
 
   logic [63:0] entry [256];
+  logic [15:0] low_q;
+  logic [15:0] high_q;
   logic [63:0] head_q;
+  logic [63:0] head_next;
 
   // ------------------------------------------------------------------
   // Entries
@@ -44,10 +47,29 @@ module descriptor_store (
   // Head read
   // ------------------------------------------------------------------
 
-  // The head row changes only in write slots, so the registered read is
-  // ready again by the next write slot.
+  // The head row is held as two one-hot halves, decoded a cycle ahead, so
+  // the read is an AND-OR tree driven from flops. The head row changes
+  // only in write slots, and the registered read is ready again by the
+  // next write slot.
   always_ff @(posedge clk) begin
-    head_q <= entry[head_row];
+    low_q  <= 16'b1 << head_row_next[3:0];
+    high_q <= 16'b1 << head_row_next[7:4];
+  end
+
+  always_comb begin
+    logic [63:0] group_value;
+    head_next = '0;
+    for (int group = 0; group < 16; group++) begin
+      group_value = '0;
+      for (int row = 0; row < 16; row++) begin
+        group_value = group_value | (entry[16 * group + row] & {64{low_q[row]}});
+      end
+      head_next = head_next | (group_value & {64{high_q[group]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_q <= head_next;
   end
 
   assign head_desc = head_q;

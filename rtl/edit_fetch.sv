@@ -4,37 +4,36 @@
 // ------------------------------------------------------------------
 
 module edit_fetch (
-  input  logic                         clk,
-  input  logic                         rst,
+  input  logic                           clk,
+  input  logic                           rst,
 
-  // Ring of places
-  input  logic [1:0]                   head_place,
-  input  logic                         advance,
+  // Advance of the ring of places
+  input  logic                           advance,
 
   // Lane share of a group row
-  input  logic                         land,
-  input  logic [1:0]                   land_place,
-  input  logic [5:0]                   land_copies,
-  input  logic [7:0]                   land_row,
+  input  logic                           land,
+  input  logic [1:0]                     land_place,
+  input  logic [5:0]                     land_copies,
+  input  logic [7:0]                     land_row,
 
   // Edit bank
-  output logic                         read,
-  output logic [7:0]                   read_row,
-  input  logic [127:0]                 read_data,
+  output logic                           read,
+  output logic [7:0]                     read_row,
+  input  logic [127:0]                   read_data,
 
   // Next copy of the head and of the next packet in this lane
-  output logic                         head_valid,
-  output logic [3:0]                   head_queue,
-  output logic [15:0]                  head_hit,
-  output logic                         head_tunnel,
+  output logic                           head_valid,
+  output logic [3:0]                     head_queue,
+  output logic [15:0]                    head_hit,
+  output logic                           head_tunnel,
   output logic [mre_pkg::ENTRY_BITS-1:0] head_entry,
-  input  logic                         head_take,
-  output logic                         next_valid,
-  output logic [3:0]                   next_queue,
-  output logic [15:0]                  next_hit,
-  output logic                         next_tunnel,
+  input  logic                           head_take,
+  output logic                           next_valid,
+  output logic [3:0]                     next_queue,
+  output logic [15:0]                    next_hit,
+  output logic                           next_tunnel,
   output logic [mre_pkg::ENTRY_BITS-1:0] next_entry,
-  input  logic                         next_take
+  input  logic                           next_take
 );
 
   import mre_pkg::*;
@@ -45,6 +44,7 @@ module edit_fetch (
     return (index == 2'(DEPTH - 1)) ? 2'd0 : index + 2'd1;
   endfunction
 
+  logic [1:0]            head_place;
   logic [5:0]            left_q [4];
   logic [7:0]            row_q [4];
   logic [1:0]            own_high;
@@ -59,6 +59,20 @@ module edit_fetch (
   logic [1:0]            booked [2];
   logic [1:0]            take;
   logic [ENTRY_BITS-1:0] front_entry [2];
+
+  // ------------------------------------------------------------------
+  // Head place
+  // ------------------------------------------------------------------
+
+  // Each lane keeps its own copy of the head place, which moves with the
+  // scheduler's, to spare the scheduler's register this lane's load.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_place <= 2'd0;
+    end else begin
+      head_place <= head_place + 2'(advance);
+    end
+  end
 
   // ------------------------------------------------------------------
   // Choice of the row to read
@@ -139,13 +153,23 @@ module edit_fetch (
 
   // A row is booked in its buffer when its read starts, so a full buffer
   // never receives read data.
-  logic [3:0]  arrive_queue;
-  logic        arrive_tunnel;
-  logic [1:0]  valid_next;
-  logic [1:0]  high_next;
-  logic [3:0]  queue_next [2];
-  logic [15:0] hit_next [2];
-  logic [1:0]  tunnel_next;
+  //
+  // The front entry's fields are also kept in registers, and so is each
+  // role's copy below, so the credit decision starts from flops. Their
+  // next values are prepared for a take and for none, and the late take
+  // and advance only pick one.
+  typedef struct packed {
+    logic        valid;
+    logic        high;
+    logic [3:0]  queue_id;
+    logic [15:0] hit;
+    logic        tunnel;
+  } front_t;
+
+  logic [3:0] arrive_queue;
+  logic       arrive_tunnel;
+  front_t     kept [2];
+  front_t     taken [2];
 
   assign arrive_queue  = read_data[127:124];
   assign arrive_tunnel = read_data[121];
@@ -163,13 +187,10 @@ module edit_fetch (
     logic [1:0]            second;
     logic [1:0]            held_q;
     logic [1:0]            booked_q;
-    logic                  valid_q;
-    logic                  front_high_q;
-    logic [3:0]            queue_q;
-    logic [15:0]           hit_q;
-    logic                  tunnel_q;
     logic                  from_buffer;
-    logic [3:0]            second_queue;
+    front_t                landed;
+    front_t                following;
+    front_t                front_q;
 
     assign arrive = flight_q & (flight_bank_q == 1'(buffer));
     assign start  = read & (bank == 1'(buffer));
@@ -200,45 +221,29 @@ module edit_fetch (
       end
     end
 
-    // The front entry's fields are also kept in registers, and so is
-    // each role's copy below, so the credit decision starts from flops.
-    assign from_buffer  = held_q == 2'd2 | held_q == 2'd3;
-    assign second_queue = entry_q[second][ENTRY_QUEUE_HIGH -: 4];
+    // Front candidates
+    assign from_buffer = held_q == 2'd2 | held_q == 2'd3;
 
-    always_comb begin
-      valid_next[buffer]  = valid_q;
-      high_next[buffer]   = front_high_q;
-      queue_next[buffer]  = queue_q;
-      hit_next[buffer]    = hit_q;
-      tunnel_next[buffer] = tunnel_q;
-      if (take[buffer] & from_buffer) begin
-        valid_next[buffer]  = 1'b1;
-        high_next[buffer]   = high_q[second];
-        queue_next[buffer]  = second_queue;
-        hit_next[buffer]    = 16'b1 << second_queue;
-        tunnel_next[buffer] = entry_q[second][ENTRY_TUNNEL];
-      end else if (take[buffer] | ~valid_q) begin
-        valid_next[buffer]  = arrive;
-        high_next[buffer]   = flight_high_q;
-        queue_next[buffer]  = arrive_queue;
-        hit_next[buffer]    = 16'b1 << arrive_queue;
-        tunnel_next[buffer] = arrive_tunnel;
-      end
-    end
+    assign landed.valid    = arrive;
+    assign landed.high     = flight_high_q;
+    assign landed.queue_id = arrive_queue;
+    assign landed.hit      = 16'b1 << arrive_queue;
+    assign landed.tunnel   = arrive_tunnel;
+
+    assign following.valid    = 1'b1;
+    assign following.high     = high_q[second];
+    assign following.queue_id = entry_q[second][ENTRY_QUEUE_HIGH -: 4];
+    assign following.hit      = 16'b1 << entry_q[second][ENTRY_QUEUE_HIGH -: 4];
+    assign following.tunnel   = entry_q[second][ENTRY_TUNNEL];
+
+    assign kept[buffer]  = front_q.valid ? front_q : landed;
+    assign taken[buffer] = from_buffer ? following : landed;
 
     always_ff @(posedge clk) begin
+      front_q <= take[buffer] ? taken[buffer] : kept[buffer];
       if (rst) begin
-        valid_q <= 1'b0;
-      end else begin
-        valid_q <= valid_next[buffer];
+        front_q.valid <= 1'b0;
       end
-    end
-
-    always_ff @(posedge clk) begin
-      front_high_q <= high_next[buffer];
-      queue_q      <= queue_next[buffer];
-      hit_q        <= hit_next[buffer];
-      tunnel_q     <= tunnel_next[buffer];
     end
 
     assign booked[buffer]      = booked_q;
@@ -249,32 +254,59 @@ module edit_fetch (
   // Roles
   // ------------------------------------------------------------------
 
-  // The buffer of the head place is found for both outcomes of this
-  // cycle's advance, and the late advance picks one.
-  logic [1:0] head_after [2];
-  logic [1:0] head_valid_after;
-  logic [1:0] next_valid_after;
-  logic       head_valid_q;
-  logic       next_valid_q;
+  // The head packet's buffer is the parity of the head place. After an
+  // advance the next packet's buffer holds the head packet, and the head
+  // buffer the new next packet. The low 21 bits of a front are its queue,
+  // queue decode and tunnel.
+  logic        head_buffer;
+  logic        next_buffer;
+  logic        stay_high;
+  logic        moved_high;
+  logic        later_high;
+  front_t      head_kept;
+  front_t      head_taken;
+  front_t      next_kept;
+  front_t      next_taken;
+  logic [20:0] head_after;
+  logic [20:0] next_after;
+  logic        head_valid_after;
+  logic        next_valid_after;
+  logic        head_valid_q;
+  logic        next_valid_q;
   logic [3:0]  head_queue_q;
   logic [3:0]  next_queue_q;
   logic [15:0] head_hit_q;
   logic [15:0] next_hit_q;
-  logic       head_tunnel_q;
-  logic       next_tunnel_q;
+  logic        head_tunnel_q;
+  logic        next_tunnel_q;
 
-  for (genvar moved = 0; moved < 2; moved++) begin : g_after
-    logic [1:0] next_after;
-    logic       head_buffer;
-    logic       next_buffer;
+  assign head_buffer = head_place[0];
+  assign next_buffer = ~head_place[0];
+  assign stay_high   = head_place[1];
+  assign moved_high  = head_place[1] ^ head_place[0];
+  assign later_high  = ~head_place[1];
 
-    assign head_after[moved] = head_place + 2'(moved);
-    assign next_after        = head_after[moved] + 2'd1;
-    assign head_buffer       = head_after[moved][0];
-    assign next_buffer       = next_after[0];
+  assign head_kept  = kept[head_buffer];
+  assign head_taken = taken[head_buffer];
+  assign next_kept  = kept[next_buffer];
+  assign next_taken = taken[next_buffer];
 
-    assign head_valid_after[moved] = valid_next[head_buffer] & (high_next[head_buffer] == head_after[moved][1]);
-    assign next_valid_after[moved] = valid_next[next_buffer] & (high_next[next_buffer] == next_after[1]);
+  always_comb begin
+    if (advance) begin
+      head_after       = next_take ? next_taken[20:0] : next_kept[20:0];
+      next_after       = head_take ? head_taken[20:0] : head_kept[20:0];
+      head_valid_after = next_take ? next_taken.valid & (next_taken.high == moved_high)
+                                   : next_kept.valid & (next_kept.high == moved_high);
+      next_valid_after = head_take ? head_taken.valid & (head_taken.high == later_high)
+                                   : head_kept.valid & (head_kept.high == later_high);
+    end else begin
+      head_after       = head_take ? head_taken[20:0] : head_kept[20:0];
+      next_after       = next_take ? next_taken[20:0] : next_kept[20:0];
+      head_valid_after = head_take ? head_taken.valid & (head_taken.high == stay_high)
+                                   : head_kept.valid & (head_kept.high == stay_high);
+      next_valid_after = next_take ? next_taken.valid & (next_taken.high == moved_high)
+                                   : next_kept.valid & (next_kept.high == moved_high);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -282,29 +314,25 @@ module edit_fetch (
       head_valid_q <= 1'b0;
       next_valid_q <= 1'b0;
     end else begin
-      head_valid_q <= head_valid_after[advance];
-      next_valid_q <= next_valid_after[advance];
+      head_valid_q <= head_valid_after;
+      next_valid_q <= next_valid_after;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_queue_q  <= queue_next[head_after[advance][0]];
-    head_hit_q    <= hit_next[head_after[advance][0]];
-    head_tunnel_q <= tunnel_next[head_after[advance][0]];
-    next_queue_q  <= queue_next[~head_after[advance][0]];
-    next_hit_q    <= hit_next[~head_after[advance][0]];
-    next_tunnel_q <= tunnel_next[~head_after[advance][0]];
+    {head_queue_q, head_hit_q, head_tunnel_q} <= head_after;
+    {next_queue_q, next_hit_q, next_tunnel_q} <= next_after;
   end
 
   assign head_valid  = head_valid_q;
   assign head_queue  = head_queue_q;
   assign head_hit    = head_hit_q;
   assign head_tunnel = head_tunnel_q;
-  assign head_entry  = front_entry[head_place[0]];
+  assign head_entry  = front_entry[head_buffer];
   assign next_valid  = next_valid_q;
   assign next_queue  = next_queue_q;
   assign next_hit    = next_hit_q;
   assign next_tunnel = next_tunnel_q;
-  assign next_entry  = front_entry[~head_place[0]];
+  assign next_entry  = front_entry[next_buffer];
 
 endmodule

@@ -15,7 +15,7 @@ module header_store (
   // Oldest waiting header
   input  logic         pop,
   input  logic         read,
-  output logic [7:0]   head_row,
+  output logic [7:0]   head_row_next,
   output logic [8:0]   waiting,
   output logic         empty,
   output logic [511:0] read_data
@@ -49,10 +49,10 @@ module header_store (
     read_row_q <= read_pointer_q[7:0];
   end
 
-  assign write_row = write_pointer_q[7:0];
-  assign head_row  = read_pointer_q[7:0];
-  assign waiting   = write_pointer_q - read_pointer_q;
-  assign empty     = write_pointer_q == read_pointer_q;
+  assign write_row     = write_pointer_q[7:0];
+  assign head_row_next = read_pointer_q[7:0] + 8'(pop);
+  assign waiting       = write_pointer_q - read_pointer_q;
+  assign empty         = write_pointer_q == read_pointer_q;
 
   // ------------------------------------------------------------------
   // Macros

@@ -35,19 +35,7 @@ package mre_pkg;
   // Edit entry
   // ------------------------------------------------------------------
 
-  typedef struct packed {
-    logic [3:0]  egress_queue;
-    logic [1:0]  vlan_op;
-    logic        tunnel;
-    logic        route;
-    logic [15:0] vlan_tci;
-    logic [47:0] next_hop_mac;
-    logic [5:0]  tunnel_index;
-    logic [23:0] vni;
-    logic [25:0] unused;
-  } entry_t;
-
-  // The scheduler keeps entry bits from ENTRY_LOW up, the others being
+  // The scheduler keeps entry bits ENTRY_LOW and up. The bits below are
   // stored in the edit bank but never used.
   localparam int ENTRY_LOW        = 26;
   localparam int ENTRY_BITS       = 128 - ENTRY_LOW;
@@ -71,7 +59,6 @@ package mre_pkg;
   // Copy descriptor
   // ------------------------------------------------------------------
 
-  localparam int COPY_QUEUE_LOW = 10;
   localparam int COPY_LAST      = 1;
 
   // ------------------------------------------------------------------
