@@ -147,8 +147,9 @@ Signal                 Dir  Width   Function
 ``iss_pointer``        in   40      pointer of the packet's descriptor
 ``iss_length``         in   14      length of the packet's descriptor
 ``iss_seq``            in   6       sequence number of the copy in its queue
-``emit_count``         in   96      next sequence number allowed to leave,
-                                    6 bits for each queue
+``done``               out  16      one-hot pulse after the lane hands off
+                                    the last beat of a copy to a queue
+``peer_done``          in   16 x 3  every lane's ``done``, its own ignored
 ``tpl_wr_en``          in   1       tunnel bank write
 ``tpl_wr_addr``        in   6       template row
 ``tpl_wr_data``        in   256     template
@@ -278,12 +279,20 @@ order.
 
 At the outputs, each copy carries a sequence number taken from a 6-bit issue
 counter of its queue. Copies issued in the same cycle are numbered in lane
-order. The center keeps an emit counter for each queue and advances it at the
-end of every cycle in which a lane hands off the last beat of a copy to that
-queue. A lane raises ``cp_valid`` for a copy's first beat only if the copy's
-sequence number equals its queue's emit count in the cycle in which the
-output register is loaded. The second beat of a tunneled copy needs no check,
-because both beats leave one lane back to back.
+order. Each lane keeps its own emit counter for each queue. It advances the
+counter at the end of a cycle in which it hands off the last beat of a copy
+to that queue itself, and one cycle later for a last beat of another lane,
+which it learns from that lane's registered ``done`` pulse. A lane raises
+``cp_valid`` for a copy's first beat only if the copy's sequence number
+equals its queue's emit count, looking one step ahead on the ``done`` pulses
+of the same cycle. A hand-over between lanes therefore costs one idle cycle.
+The second beat of a tunneled copy needs no check, because both beats leave
+one lane back to back.
+
+Only the lane's own output register, counters and ``done`` register depend
+on its ``cp_ready`` in the same cycle. The raw ``cp_ready`` never crosses the
+strip, which keeps its 455 ps input budget local to the lane. All lanes leave
+reset in the same cycle, so their counters agree.
 
 A copy is thus held only at its lane's output, and only until the copy before
 it to the same queue has left another lane. The center never holds an issue
@@ -329,7 +338,14 @@ costs about one pipeline depth of issue cycles for each configuration write.
 The block keeps one beat credit counter for each of the 16 queues. A copy
 takes its credits at issue, one for an untunneled copy and two for a tunneled
 one. Returned credits on ``cr_count`` are registered and counted only while
-``cr_active`` is high. ``cr_active`` is a register.
+``cr_active`` is high, and can be spent from the second cycle after their
+return. ``cr_active`` is a register.
+
+Several lanes may take credits from one queue in the same cycle. To keep the
+credit decision within one cycle, a queue with fewer than 12 credits takes at
+most one copy, and none in the cycle after it took one. A queue with 12
+credits or more covers any row of three tunneled copies, so the rule costs
+rate only in a queue that is nearly out of credits.
 
 8.2 Reset
 ---------
