@@ -59,6 +59,10 @@ module mre_port_checks #(
       hdr_valid && hdr_ready |=> !hdr_ready)
     else $error("hdr_ready high in the cycle after a transfer");
 
+  ready_every_other_cycle: assert property (@(posedge clk) disable iff (!enable)
+      hdr_ready |=> !hdr_ready)
+    else $error("hdr_ready high in two cycles in a row");
+
   // ================================================================
   // Copy streams
   // ================================================================

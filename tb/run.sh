@@ -8,12 +8,12 @@ set -euo pipefail
 
 usage() {
   cat <<'EOF'
-usage: tb/run.sh [--poppy] [RUN ...]
+usage: tb/run.sh [--sim] [RUN ...]
 
 Builds tb_barinas_mre and runs each bench run (all of them when no RUN is
-given), in Verilator or, with --poppy, in the simulator. A RUN is a test name such as "reset" or a plusargs entry such as
-"+test=random +seed=2". DESIGN_FILES overrides the design's file list, for
-example to run a netlist.
+given), in Verilator or, with --sim, in the four-state simulator. A RUN is a test
+name such as "reset" or a plusargs entry such as "+test=random +seed=2".
+DESIGN_FILES overrides the design's file list, for example to run a netlist.
 EOF
 }
 
@@ -24,7 +24,7 @@ simulator=verilator
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --poppy)   simulator=poppy ;;
+    --sim)     simulator=sim ;;
     -h|--help) usage; exit 0 ;;
     +*)        selected+=("$1") ;;
     *)         selected+=("+test=$1") ;;
