@@ -188,6 +188,9 @@ module edit_fetch (
     logic [1:0]            held_q;
     logic [1:0]            booked_q;
     logic                  from_buffer;
+    logic [ENTRY_BITS-1:0] second_entry;
+    logic                  second_high;
+    logic [ENTRY_BITS-1:0] read_entry;
     front_t                landed;
     front_t                following;
     front_t                front_q;
@@ -221,6 +224,25 @@ module edit_fetch (
       end
     end
 
+    // Pointers never reach 3, which selects entry 0 here rather than x
+    always_comb begin
+      case (second)
+        2'd1:    second_entry = entry_q[1];
+        2'd2:    second_entry = entry_q[2];
+        default: second_entry = entry_q[0];
+      endcase
+      case (second)
+        2'd1:    second_high = high_q[1];
+        2'd2:    second_high = high_q[2];
+        default: second_high = high_q[0];
+      endcase
+      case (read_q)
+        2'd1:    read_entry = entry_q[1];
+        2'd2:    read_entry = entry_q[2];
+        default: read_entry = entry_q[0];
+      endcase
+    end
+
     // Front candidates
     assign from_buffer = held_q == 2'd2 | held_q == 2'd3;
 
@@ -231,10 +253,10 @@ module edit_fetch (
     assign landed.tunnel   = arrive_tunnel;
 
     assign following.valid    = 1'b1;
-    assign following.high     = high_q[second];
-    assign following.queue_id = entry_q[second][ENTRY_QUEUE_HIGH -: 4];
-    assign following.hit      = 16'b1 << entry_q[second][ENTRY_QUEUE_HIGH -: 4];
-    assign following.tunnel   = entry_q[second][ENTRY_TUNNEL];
+    assign following.high     = second_high;
+    assign following.queue_id = second_entry[ENTRY_QUEUE_HIGH -: 4];
+    assign following.hit      = 16'b1 << second_entry[ENTRY_QUEUE_HIGH -: 4];
+    assign following.tunnel   = second_entry[ENTRY_TUNNEL];
 
     assign kept[buffer]  = front_q.valid ? front_q : landed;
     assign taken[buffer] = from_buffer ? following : landed;
@@ -247,7 +269,7 @@ module edit_fetch (
     end
 
     assign booked[buffer]      = booked_q;
-    assign front_entry[buffer] = entry_q[read_q];
+    assign front_entry[buffer] = read_entry;
   end
 
   // ------------------------------------------------------------------
