@@ -1,0 +1,120 @@
+# ------------------------------------------------------------------
+# flow.mk
+# Floorplan and placement through the layout flow
+# ------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_WORK    ?= $(BUILD)/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/barinas_mre/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/barinas_mre/base
+FLOW_REPORTS := $(FLOW_WORK)/reports/asap7/barinas_mre/base
+FLOW_CORES   ?= 8
+
+FLOW_NETLIST ?= $(BUILD)/synth/barinas_mre.v
+FLOW_SDC     ?= constraints/flow.sdc
+
+FLOORPLAN_DEF  := $(FLOW_RESULTS)/2_floorplan.odb.def
+PLACED_DEF     := $(FLOW_RESULTS)/3_3_place_gp.odb.def
+PLACED_NETLIST := $(FLOW_RESULTS)/3_3_place_gp.odb.v
+PICTURE        := $(FLOW_WORK)/placed.png
+
+# The flow's own make decides by dates, so each stage here runs its steps
+# unconditionally and is redone only when the content stamp of its inputs
+# changes.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_WORK)) \
+	NUM_CORES=$(FLOW_CORES) \
+	OPENROAD_EXE=$(PNR_EXE) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC))
+
+OPENROAD := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
+
+.PHONY: floorplan place place-detail check-place check-place-bad picture FORCE
+
+# ------------------------------------------------------------------
+# Stamps
+# ------------------------------------------------------------------
+
+FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) tools/tools.mk flow/config.mk \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/pins.tcl flow/place_checks.tcl
+
+$(FLOW_WORK)/floorplan.stamp: $(FLOW_NETLIST) FORCE
+	@echo "$(FLOW_HOME) $(PNR_EXE) $(FLOW_CORES)" | scripts/stamp.sh $@ - $(FLOORPLAN_INPUTS)
+
+$(FLOW_WORK)/place.stamp: $(FLOW_WORK)/floorplan.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_WORK)/floorplan.done $(PLACE_INPUTS)
+
+# ------------------------------------------------------------------
+# Floorplan: outline, scan swap, macros, taps, grid
+# ------------------------------------------------------------------
+
+$(FLOW_WORK)/floorplan.done: $(FLOW_WORK)/floorplan.stamp
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW) do-1_synth do-floorplan
+	$(FLOW) $(notdir $(FLOORPLAN_DEF))
+	cat $(FLOW_WORK)/floorplan.stamp > $@
+
+floorplan: $(FLOW_WORK)/floorplan.done
+
+# ------------------------------------------------------------------
+# Placement: first global placement, chains, pins, timing-driven pass
+# ------------------------------------------------------------------
+
+# The DEF serves the early sign-off check and the pictures, and the
+# netlist, with its scan chains, the equivalence check.
+
+$(FLOW_WORK)/place.done: $(FLOW_WORK)/place.stamp
+	rm -f $(FLOW_RESULTS)/3_* $(FLOW_LOGS)/3_*
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(FLOW) $(notdir $(PLACED_DEF)) $(notdir $(PLACED_NETLIST))
+	cat $(FLOW_WORK)/place.stamp > $@
+
+place: $(FLOW_WORK)/place.done
+
+# ------------------------------------------------------------------
+# Floorplan and scan targets on the placed design
+# ------------------------------------------------------------------
+
+CHECK_PLACE = FLOW_HOME=$(FLOW_HOME) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-place: place
+	FLOORPLAN_DEF=$(FLOORPLAN_DEF) PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk \
+	  $(CHECK_PLACE)
+
+# The checker must reject the deliberately bad case.
+check-place-bad:
+	mkdir -p $(FLOW_WORK)/bad
+	BAD_DIR=$(FLOW_WORK)/bad FLOW_HOME=$(FLOW_HOME) $(OPENROAD) tests/cases/bad_floorplan.tcl
+	if FLOORPLAN_DEF=$(FLOW_WORK)/bad/floorplan.def PLACED_DEF=$(FLOW_WORK)/bad/placed.def \
+	  FLOW_CONFIG=tests/cases/bad_floorplan.mk $(CHECK_PLACE); then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+
+# ------------------------------------------------------------------
+# Picture of the placed design
+# ------------------------------------------------------------------
+
+$(PICTURE): $(FLOW_WORK)/place.done flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$@ \
+	  $(OPENROAD) flow/picture.tcl
+
+picture: $(PICTURE)
+
+# ------------------------------------------------------------------
+# Repair and detailed placement, for placed timing outside CI
+# ------------------------------------------------------------------
+
+DETAILED_DEF := $(FLOW_RESULTS)/3_5_place_dp.odb.def
+
+$(FLOW_WORK)/detail.done: $(FLOW_WORK)/place.done
+	rm -f $(FLOW_RESULTS)/3_4_* $(FLOW_RESULTS)/3_5_* $(FLOW_RESULTS)/3_place*
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp
+	$(FLOW) $(notdir $(DETAILED_DEF))
+	cat $(FLOW_WORK)/place.done > $@
+
+place-detail: $(FLOW_WORK)/detail.done
