@@ -1,0 +1,83 @@
+# ------------------------------------------------------------------
+# config.mk
+# Layout flow settings of the Barinas-MRE block
+# ------------------------------------------------------------------
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME     = barinas_mre
+export DESIGN_NICKNAME = barinas_mre
+export PLATFORM        = asap7
+
+# ------------------------------------------------------------------
+# Netlist, constraints and libraries
+# ------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/barinas_mre.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/flow.sdc
+
+# The flow drops SDC_FILE after synthesis, and the checks at the end of
+# placement read the source SDC again.
+export SOURCE_SDC = $(SDC_FILE)
+
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_MASTERS = fakeram_256x128 fakeram_256x64 fakeram7_64x256
+
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns this list after the design's settings are read,
+# so the override keeps DFFHQx4 out: it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export TARGET_UTILIZATION = 46
+export TARGET_ASPECT      = 5.0
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Halo around macros in um: rows are cut there, and the placer keeps to
+# the same distance. Channels in front of pin edges are set by the macro
+# step.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO  = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export SCAN_CHAINS = 32
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
+
+# A lane column is about as wide as its 582 copy-stream pins at two M5
+# tracks each, so the long edges also take pins on M7.
+export IO_PLACER_H     = M4
+export IO_PLACER_V     = M5 M7
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
