@@ -12,9 +12,11 @@ provide and what it receives.
 1. Views
 ========
 
-``make handoff`` builds the views in the following table from a clean
-checkout and writes them to ``build/handoff/``. None of them is kept in the
-repository.
+The views in the following table are handed over. They are built by the
+Makefile target ``handoff`` into ``build/handoff/`` from a clean checkout,
+and none of them is kept in the repository. That target needs the routed
+layout and is not in place yet (runs/ records how far the layout has
+reached).
 
 =================  ==============================  ====================================
 View               File                            Content

@@ -193,7 +193,7 @@ header every two cycles. A row is freed when its header has been read, so the
 
 The 256 waiting descriptors are held in flip-flops, with one clock gate for
 each entry. Their 16,384 flops are the largest group of cells in the block,
-more than half of the estimated 27,000 flops.
+almost half of the 36,031 flops of the synthesized design.
 
 The kit's SRAM views are typical only. Every figure here that rests on their
 timing is an estimate.
@@ -411,8 +411,9 @@ one flop. Each chain runs from ``scan_in[c]`` on the north edge to
 inverts the data it shifts. No chain ends on the first stage of a
 synchronizer.
 
-Shift runs at 100 MHz with ``scan_en`` high. With the estimated 27,000 flops,
-a chain holds about 844 flops and one load takes about 8.4 us. Shift has its
+Shift runs at 100 MHz with ``scan_en`` high. With the 36,031 flops of the
+synthesized design, a chain holds 1,125 or 1,126 flops and one load takes
+about 11.3 us. Shift has its
 own mode, port budgets and hold repair. The scan ports are declared in the
 RTL, with ``scan_out`` tied low until the chains are stitched.
 
@@ -432,21 +433,25 @@ starting utilization of 46%. The core area and its sides are
    H      = sqrt(A_core / 5)
 
 where ``A_cells`` is the synthesized cell area with every flop counted as its
-scan flop. The first estimate is given in the following table.
+scan flop. The plan's estimate and the first synthesis at three lanes are
+compared in the following table.
 
-===============================  =======================
-Quantity                         First estimate
-===============================  =======================
-cells                            55,000 to 60,000
-``A_cells``                      12,600 to 13,500 um2
-``A_macros``                     15,202 um2
-``A_core``                       about 62,000 um2
-``W`` x ``H``                    about 557 x 111 um
-===============================  =======================
+=============  ====================  ========================
+Quantity       Plan's estimate       First synthesis (run R1)
+=============  ====================  ========================
+cells          55,000 to 60,000      88,845
+``A_cells``    12,600 to 13,500 um2  18,786 um2
+``A_macros``   15,202 um2            15,202 um2
+``A_core``     about 62,000 um2      74,542 um2
+``W`` x ``H``  about 557 x 111 um    611.0 x 122.0 um
+=============  ====================  ========================
 
-The frozen outline comes from the same formula applied to the first
-synthesis, whose figures are recorded in ``runs/``. Utilization and aspect
-are fixed from then on.
+The synthesized design has more cells than the estimate, mostly in the
+descriptor store's 256-way read and in the lanes' rotators and skid buffers.
+Two lanes would come nearer the estimate but cannot reach 3.0 copies a
+cycle, so ``LANES`` stays at 3 (runs/synth_count.rst). The outline comes
+from the first synthesis by the formula above, and the layout flow derives
+it again from each netlist until RTL freeze, when it is fixed.
 
 11.2 Arrangement
 ----------------
@@ -462,8 +467,8 @@ no cut across the strip carries more than one copy of the 512-bit word. Its
 of M4 and 16 um of M6 when split between them.
 
 The macros stand upright, in R0 or MY only, because their pins lie on M4
-along one edge. Their pins face logic channels. An 84 um macro leaves 27 um of
-rows in the 111 um height. Macros are placed by script from the data flow,
+along one edge. Their pins face logic channels. An 84 um macro leaves 38 um of
+rows in the 122 um height. Macros are placed by script from the data flow,
 and pins by query for each edge.
 
 12. Pins
@@ -484,19 +489,19 @@ south   3 x (``cp_data`` 512, ``cp_desc`` 68,              1,811
 ======  =================================================  ======
 
 With a free track between neighbouring pins, a pin takes two tracks. The
-sites that the 557 um south edge offers are given in the following table.
+sites that the 611 um south edge offers are given in the following table.
 
 ======  =====  =========  =============  ============
 Layer   Dir    Pitch      Pin spacing    Pin sites
 ======  =====  =========  =============  ============
-M5      V      48 nm      96 nm          5,802
-M7      V      64 nm      128 nm         4,351
-both                                     10,153
+M5      V      48 nm      96 nm          6,364
+M7      V      64 nm      128 nm         4,773
+both                                     11,137
 ======  =====  =========  =============  ============
 
-On M5 alone the 1,811 south pins fill 31% of the sites, and a lane's 582
+On M5 alone the 1,811 south pins fill 28% of the sites, and a lane's 582
 pins need 56 um of edge under their lane column. M7 is the second vertical
-layer, and with the pins alternated between the two layers they fill 18% of
+layer, and with the pins alternated between the two layers they fill 16% of
 the sites and a lane's group needs 37 um. The 613 north pins need 59 um on
 M5 alone, within the center column, whose seven 84 um macros side by side
 already span 117 um.
@@ -566,16 +571,18 @@ and the resulting power is recorded in ``runs/``.
 
 VDD and VSS bumps sit on a staggered array at (25 + 50i, 25 + 50j) um in
 block coordinates, with VDD where i + j is even and VSS where it is odd. Each
-bump feeds the M9 straps of its rail under a 20 um pad. Over a 557 x 111 um
-outline the array gives two rows, at y = 25 and 75 um, of 11 sites each. Each
-rail then has 11 bumps, one every 100 um in a row and offset by 50 um between
-rows.
+bump feeds the M9 straps of its rail under a 20 um pad. Over the 615.5 x
+126.4 um die the array gives two rows, at y = 25 and 75 um, of 12 sites
+each. Each rail then has 12 bumps, one every 100 um in a row and offset by
+50 um between rows.
 
 A bump is counted as a feed point only where its pad lies over the outline,
-so its centre must lie between y = 10 and 101 um. That 91 um band holds two
-rows at the planned offset but only one at some others. With the single row
-at y = 25 um, the VSS bumps stand 75 um from the west end and 82 um from the
-east end, and the north edge is 86 um from the row.
+so its centre must lie between y = 10 and 116.4 um. The row at y = 125 um
+therefore feeds nothing, because its pads reach past the north edge. The
+106 um band holds two rows at the planned offset but only one at some
+others. With the single row at y = 25 um, the VSS bumps stand 75 um from the
+west end and 90 um from the east end, and the north edge is 101 um from the
+row.
 
 The grid is built from these layers:
 

@@ -38,6 +38,29 @@ name      = ["scan_out"]
 modes     = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Scan data pins are timed in the functional mode too, with scan_en low, so
+# the scan ports keep the budgets of their edges there.
+[[timing.port]]
+name      = ["scan_in"]
+modes     = ["func"]
+input_ns  = [0.0, 0.410]
+
+[[timing.port]]
+name      = ["hdr_ready", "scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.365]
+
+# In shift mode the functional ports carry no data and get loose budgets.
+[[timing.port]]
+name      = ["hdr_valid", "hdr_data", "hdr_desc", "cr_count", "cp_ready"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["hdr_ready", "cp_valid", "cp_data", "cp_desc", "cr_active"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
 [[timing.port]]
 name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
