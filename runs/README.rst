@@ -15,6 +15,7 @@ Run    Commit    Stage                WNS (ps)   TNS (ns)   Hold      Overflow  
 R1     f62e74e   synthesis            0.0        0.0        -         -           -      18,786 um2 cells with scan
 R2     working   detailed placement   -176       -14.2      -         212 tracks  -      trial floorplans, see record
 R3     f62e74e   detailed placement   -36.2      -0.134     -7.0 ps   0.0996      -      47.8% of a 74,542 um2 core
+R4     3cf0134   detailed placement   -132.0     -2.228     -6.9 ps   -           -      reverted, see record
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 R2 ran on netlists of the RTL before the commits that shortened its long
@@ -30,3 +31,5 @@ The records are:
   that went back to the RTL.
 * ``placement_r3.rst`` (R3): placement of the three-lane design on the
   committed floorplan.
+* ``placement_r4.rst`` (R4): copies of the descriptor row select, which
+  moved the placement and were reverted.
