@@ -435,6 +435,18 @@ module copy_scheduler #(
 
   logic [5:0] issued_plus [16][LANES];
 
+  // An index past the last lane never occurs and selects the first entry,
+  // so the RTL reads no x there
+  function automatic logic [5:0] pick_plus(input logic [5:0]              plus [LANES],
+                                           input logic [EARLIER_BITS-1:0] earlier);
+    pick_plus = plus[0];
+    for (int count = 1; count < LANES; count++) begin
+      if (earlier == EARLIER_BITS'(count)) begin
+        pick_plus = plus[count];
+      end
+    end
+  endfunction
+
   always_comb begin
     logic [EARLIER_BITS-1:0] head_earlier;
     logic [EARLIER_BITS-1:0] next_earlier;
@@ -451,8 +463,8 @@ module copy_scheduler #(
         head_earlier = head_earlier + EARLIER_BITS'(head_same);
         next_earlier = next_earlier + EARLIER_BITS'(next_same);
       end
-      seq_number[lane] = head_grant[lane] ? issued_plus[head_queue[lane]][head_earlier]
-                                          : issued_plus[next_queue[lane]][next_earlier];
+      seq_number[lane] = head_grant[lane] ? pick_plus(issued_plus[head_queue[lane]], head_earlier)
+                                          : pick_plus(issued_plus[next_queue[lane]], next_earlier);
     end
   end
 
