@@ -47,7 +47,8 @@ module copy_scheduler #(
   output logic [6*LANES-1:0]    iss_seq,
 
   // Credits: three flags a queue, room for a copy of one beat, of two
-  // beats, and for every copy of a cycle
+  // beats, and for every copy of a cycle. Credits taken are those of the
+  // last cycle's issues.
   input  logic [47:0]           enough,
   output logic [63:0]           take,
   output logic [15:0]           touched,
@@ -87,6 +88,7 @@ module copy_scheduler #(
   logic [3:0]             staged_next;
   logic [3:0]             started_next;
   logic [LANES-1:0]       written_next [4];
+  logic [LANES-1:0]       written_kept [4];
   logic [LANES-1:0]       copies_next [4];
   logic [5:0]             remaining_next [4][LANES];
   logic [15:0]            mask_next [4];
@@ -103,20 +105,23 @@ module copy_scheduler #(
   // when nothing waits, so its group row is read in the same cycle as
   // the header is written. A data packet waits while a configuration
   // packet is prepared, because it must read the tables after the write.
+  // Whether the tail place is free and whether a configuration packet
+  // waits are kept in registers of their own, because the entry decision
+  // drives the header store's read row and the place registers.
   desc_t       source;
   logic        offered;
   logic        discard;
   logic        stage_room;
   logic        place_room;
-  logic        config_waiting;
+  logic        tail_free_q;
+  logic        config_waiting_q;
   logic        allocate;
   logic        stage_release;
 
   assign source         = desc_t'(queue_empty ? arrive_desc : queue_desc);
   assign offered        = write_slot & (~queue_empty | arrive);
   assign discard        = source.kind[1];
-  assign config_waiting = |(used_q & config_q);
-  assign place_room     = ~used_q[tail_q] & (source.kind == KIND_CONFIG | ~config_waiting);
+  assign place_room     = tail_free_q & (source.kind == KIND_CONFIG | ~config_waiting_q);
   assign allocate       = offered & ~discard & place_room & stage_room;
 
   assign pop         = offered & (discard | (place_room & stage_room));
@@ -189,6 +194,9 @@ module copy_scheduler #(
   // decided, so it is still on the bus in the write cycle. Whether a data
   // packet's header leaves is found a cycle ahead from the next state,
   // because its release drives the select of the 1024 staging flops.
+  // A header in the stage belongs to a used place whose group row has
+  // landed, so the entry of a packet and the landing of a group row never
+  // change the flags read here, and the registered flags stand in for them.
   logic       written_out_q;
   logic [1:0] stage_count_next;
   logic [1:0] oldest_next;
@@ -203,10 +211,10 @@ module copy_scheduler #(
                           : (stage_release ? stage_place_q[1] : stage_place_q[0]);
 
   always_comb begin
-    written_out_next = (stage_count_next != 2'd0) & ~config_next[oldest_next] & grouped_next[oldest_next];
+    written_out_next = (stage_count_next != 2'd0) & ~config_q[oldest_next] & grouped_q[oldest_next];
     for (int lane = 0; lane < LANES; lane++) begin
       written_out_next = written_out_next
-                         & (~copies_next[oldest_next][lane] | written_next[oldest_next][lane]);
+                         & (~copies_q[oldest_next][lane] | written_kept[oldest_next][lane]);
     end
   end
 
@@ -414,6 +422,13 @@ module copy_scheduler #(
   assign next_fit   = next_can & (next_high | (next_own & next_first));
   assign next_grant = next_fit & ~head_grant;
 
+  // Issue data of a lane are don't-care without a grant, so they are
+  // picked by the head grant as it would be with the lane open. That
+  // keeps the lane's own iss_ready off the select of its issue registers.
+  logic [LANES-1:0] head_pick;
+
+  assign head_pick = head_present & head_written_q & (head_high | (head_own & head_first));
+
   // ------------------------------------------------------------------
   // Credits taken and sequence numbers
   // ------------------------------------------------------------------
@@ -424,7 +439,7 @@ module copy_scheduler #(
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
     assign grant[lane]        = head_grant[lane] | next_grant[lane];
-    assign grant_tunnel[lane] = head_grant[lane] ? head_tunnel[lane] : next_tunnel[lane];
+    assign grant_tunnel[lane] = head_pick[lane] ? head_tunnel[lane] : next_tunnel[lane];
   end
 
   // Copies issued in one cycle are numbered in lane order. Each issue
@@ -447,26 +462,52 @@ module copy_scheduler #(
     end
   endfunction
 
-  always_comb begin
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_number
+    logic [5:0]              head_base [LANES];
+    logic [5:0]              next_base [LANES];
+    logic [LANES-1:0]        head_match_head;
+    logic [LANES-1:0]        head_match_next;
+    logic [LANES-1:0]        next_match_head;
+    logic [LANES-1:0]        next_match_next;
+    logic [LANES-1:0]        head_same;
+    logic [LANES-1:0]        next_same;
     logic [EARLIER_BITS-1:0] head_earlier;
     logic [EARLIER_BITS-1:0] next_earlier;
-    logic                    head_same;
-    logic                    next_same;
-    for (int lane = 0; lane < LANES; lane++) begin
+
+    // From registers: the candidates' numbers and the queue matches
+    always_comb begin
+      for (int count = 0; count < LANES; count++) begin
+        head_base[count] = issued_plus[head_queue[lane]][count];
+        next_base[count] = issued_plus[next_queue[lane]][count];
+      end
+      for (int other = 0; other < LANES; other++) begin
+        head_match_head[other] = head_hit[other][head_queue[lane]];
+        head_match_next[other] = next_hit[other][head_queue[lane]];
+        next_match_head[other] = head_hit[other][next_queue[lane]];
+        next_match_next[other] = next_hit[other][next_queue[lane]];
+      end
+    end
+
+    // Grants of the lanes before this one
+    assign head_same = (head_grant & head_match_head) | (next_grant & head_match_next);
+    assign next_same = (head_grant & next_match_head) | (next_grant & next_match_next);
+
+    always_comb begin
       head_earlier = '0;
       next_earlier = '0;
       for (int other = 0; other < lane; other++) begin
-        head_same    = (head_grant[other] & head_hit[other][head_queue[lane]])
-                       | (next_grant[other] & next_hit[other][head_queue[lane]]);
-        next_same    = (head_grant[other] & head_hit[other][next_queue[lane]])
-                       | (next_grant[other] & next_hit[other][next_queue[lane]]);
-        head_earlier = head_earlier + EARLIER_BITS'(head_same);
-        next_earlier = next_earlier + EARLIER_BITS'(next_same);
+        head_earlier = head_earlier + EARLIER_BITS'(head_same[other]);
+        next_earlier = next_earlier + EARLIER_BITS'(next_same[other]);
       end
-      seq_number[lane] = head_grant[lane] ? pick_plus(issued_plus[head_queue[lane]], head_earlier)
-                                          : pick_plus(issued_plus[next_queue[lane]], next_earlier);
     end
+
+    assign seq_number[lane] = head_pick[lane] ? pick_plus(head_base, head_earlier)
+                                              : pick_plus(next_base, next_earlier);
   end
+
+  logic [LANES-1:0] issue_valid;
+  logic [3:0]       issue_queue [LANES];
+  logic [LANES-1:0] issue_tunnel;
 
   for (genvar queue = 0; queue < 16; queue++) begin : g_queue
     logic [3:0] beats;
@@ -476,16 +517,24 @@ module copy_scheduler #(
     logic [5:0] issued_now;
 
     always_comb begin
-      beats  = 4'd0;
       copies = 3'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (head_grant[lane] && head_hit[lane][queue]) begin
-          beats  = beats + 4'd1 + 4'(head_tunnel[lane]);
           copies = copies + 3'd1;
         end
         if (next_grant[lane] && next_hit[lane][queue]) begin
-          beats  = beats + 4'd1 + 4'(next_tunnel[lane]);
           copies = copies + 3'd1;
+        end
+      end
+    end
+
+    // Beats are counted from the issue registers, so the late grants
+    // reach no adder here.
+    always_comb begin
+      beats = 4'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (issue_valid[lane] && issue_queue[lane] == 4'(queue)) begin
+          beats = beats + 4'd1 + 4'(issue_tunnel[lane]);
         end
       end
     end
@@ -560,7 +609,7 @@ module copy_scheduler #(
     end
 
     always_ff @(posedge clk) begin
-      if (head_grant[lane]) begin
+      if (head_pick[lane]) begin
         entry_q   <= head_entry[lane];
         slot_q    <= place_slot_q[head_q][lane];
         last_q    <= head_last;
@@ -576,6 +625,9 @@ module copy_scheduler #(
       seq_q <= seq_number[lane];
     end
 
+    assign issue_valid[lane]            = valid_q;
+    assign issue_queue[lane]            = entry_q[ENTRY_QUEUE_HIGH -: 4];
+    assign issue_tunnel[lane]           = entry_q[ENTRY_TUNNEL];
     assign blocked[lane]                = blocked_q;
     assign iss_valid[lane]              = valid_q;
     assign iss_slot[2 * lane +: 2]      = slot_q;
@@ -608,19 +660,31 @@ module copy_scheduler #(
   // Place state
   // ------------------------------------------------------------------
 
+  // The written flags of a place are cleared when it frees rather than
+  // when it is taken, so the late entry decision does not reach them.
+  always_comb begin
+    written_kept = written_q;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (slot_write[lane]) begin
+        written_kept[oldest][lane] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     used_next      = used_q;
     config_next    = config_q;
     grouped_next   = grouped_q;
     staged_next    = staged_q;
     started_next   = started_q;
-    written_next   = written_q;
+    written_next   = written_kept;
     copies_next    = copies_q;
     remaining_next = remaining_q;
     mask_next      = mask_q;
 
     if (advance) begin
-      used_next[head_q] = 1'b0;
+      used_next[head_q]    = 1'b0;
+      written_next[head_q] = '0;
     end
     if (allocate) begin
       used_next[tail_q]    = 1'b1;
@@ -628,7 +692,6 @@ module copy_scheduler #(
       grouped_next[tail_q] = 1'b0;
       staged_next[tail_q]  = 1'b0;
       started_next[tail_q] = 1'b0;
-      written_next[tail_q] = '0;
     end
     if (|head_grant) begin
       started_next[head_q] = 1'b1;
@@ -645,9 +708,6 @@ module copy_scheduler #(
     end
 
     for (int lane = 0; lane < LANES; lane++) begin
-      if (slot_write[lane]) begin
-        written_next[oldest][lane] = 1'b1;
-      end
       if (head_grant[lane]) begin
         remaining_next[head_q][lane] = remaining_q[head_q][lane] - 6'd1;
       end
@@ -692,8 +752,20 @@ module copy_scheduler #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_free_q      <= 1'b1;
+      config_waiting_q <= 1'b0;
+    end else begin
+      tail_free_q      <= ~used_next[tail_q + 2'(allocate)];
+      config_waiting_q <= |(used_next & config_next);
+    end
+  end
+
+  // A free tail place takes every offered descriptor, and keeps the one
+  // of the cycle in which it is taken.
+  always_ff @(posedge clk) begin
     mask_q <= mask_next;
-    if (allocate) begin
+    if (offered & tail_free_q) begin
       place_pointer_q[tail_q] <= source.pointer;
       place_length_q[tail_q]  <= source.length;
     end
@@ -709,7 +781,7 @@ module copy_scheduler #(
   // ------------------------------------------------------------------
 
   logic [1:0] head_after;
-  logic [1:0] next_after;
+  logic [1:0] later_place;
   logic       head_left;
   logic       next_left;
   logic       land_some;
@@ -719,11 +791,14 @@ module copy_scheduler #(
   logic       head_open_moved;
   logic       head_open_next;
 
-  assign head_after = head_q + 2'(advance);
-  assign next_after = head_after + 2'd1;
+  assign head_after  = head_q + 2'(advance);
+  assign later_place = head_q + 2'd2;
 
   // Both outcomes of the advance are prepared, the remaining counts of
-  // the head and next places being compared before the late grants.
+  // the head and next places being compared before the late grants. A
+  // packet taken into the next place in this cycle is seen as closed
+  // for one cycle, which is harmless because no packet can follow it
+  // yet, and keeps the entry decision out of this path.
   always_comb begin
     head_left = 1'b0;
     next_left = 1'b0;
@@ -740,9 +815,9 @@ module copy_scheduler #(
   assign head_counted    = group_land_q & (group_place_q == head_q);
   assign next_counted    = group_land_q & (group_place_q == next_place);
   assign head_open_stay  = used_q[head_q]
-                           & (~grouped_next[head_q] | (head_counted ? land_some : head_left));
-  assign head_open_moved = used_next[next_place]
-                           & (~grouped_next[next_place] | (next_counted ? land_some : next_left));
+                           & (head_counted ? land_some : ~grouped_q[head_q] | head_left);
+  assign head_open_moved = used_q[next_place]
+                           & (next_counted ? land_some : ~grouped_q[next_place] | next_left);
   assign head_open_next  = advance ? head_open_moved : head_open_stay;
 
   always_ff @(posedge clk) begin
@@ -751,8 +826,8 @@ module copy_scheduler #(
       next_written_q <= '0;
       head_open_q    <= 1'b0;
     end else begin
-      head_written_q <= written_next[head_after];
-      next_written_q <= written_next[next_after];
+      head_written_q <= advance ? written_kept[next_place] : written_kept[head_q];
+      next_written_q <= advance ? written_kept[later_place] : written_kept[next_place];
       head_open_q    <= head_open_next;
     end
   end

@@ -13,8 +13,9 @@ module credit_counters #(
   input  logic [31:0]  cr_count,
   output logic         cr_active,
 
-  // Scheduler: credits taken, and flags for one copy of one beat, one
-  // copy of two beats, and every copy of the cycle
+  // Scheduler: credits taken by the last cycle's issues, and flags for
+  // one copy of one beat, one copy of two beats, and every copy of the
+  // cycle
   input  logic [63:0]  take,
   input  logic [15:0]  touched,
   output logic [47:0]  enough
@@ -53,31 +54,27 @@ module credit_counters #(
   // ------------------------------------------------------------------
 
   // The flags lag the counter by one cycle, so no credit arithmetic
-  // follows the late take count. A queue that took credits in the last
+  // follows the late grants, and the scheduler counts the beats taken
+  // from its issue registers. A queue that took credits in the last
   // cycle is therefore refused a copy unless it has enough credits for
   // two cycles of copies, which keeps every grant covered.
   for (genvar queue = 0; queue < 16; queue++) begin : g_queue
     logic [1:0] returned;
     logic [7:0] credit_q;
-    logic [3:0] taken_q;
     logic       busy_q;
     logic [2:0] above_q;
     logic [7:0] total;
-    logic [3:0] taken;
 
     assign returned = counting_q ? count_q[2 * queue +: 2] : 2'd0;
-    assign total    = credit_q - 8'(taken_q) + 8'(returned);
-    assign taken    = take[4 * queue +: 4];
+    assign total    = credit_q - 8'(take[4 * queue +: 4]) + 8'(returned);
 
     always_ff @(posedge clk) begin
       if (rst) begin
         credit_q <= 8'd0;
-        taken_q  <= 4'd0;
         busy_q   <= 1'b0;
         above_q  <= 3'd0;
       end else begin
         credit_q <= total;
-        taken_q  <= taken;
         busy_q   <= touched[queue];
         above_q  <= {total >= 8'(2 * MOST), total >= 8'd2, total >= 8'd1};
       end

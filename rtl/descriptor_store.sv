@@ -16,7 +16,7 @@ module descriptor_store (
 );
 
   logic [63:0] entry [256];
-  logic [15:0] low_q;
+  logic [15:0] low_q [16];
   logic [15:0] high_q;
   logic [63:0] head_q;
   logic [63:0] head_next;
@@ -50,9 +50,13 @@ module descriptor_store (
   // The head row is held as two one-hot halves, decoded a cycle ahead, so
   // the read is an AND-OR tree driven from flops. The head row changes
   // only in write slots, and the registered read is ready again by the
-  // next write slot.
+  // next write slot. Each group of 16 rows has its own copy of the low
+  // half, because one copy drove 1,024 loads and its buffer tree took half
+  // the cycle.
   always_ff @(posedge clk) begin
-    low_q  <= 16'b1 << head_row_next[3:0];
+    for (int group = 0; group < 16; group++) begin
+      low_q[group] <= 16'b1 << head_row_next[3:0];
+    end
     high_q <= 16'b1 << head_row_next[7:4];
   end
 
@@ -62,7 +66,7 @@ module descriptor_store (
     for (int group = 0; group < 16; group++) begin
       group_value = '0;
       for (int row = 0; row < 16; row++) begin
-        group_value = group_value | (entry[16 * group + row] & {64{low_q[row]}});
+        group_value = group_value | (entry[16 * group + row] & {64{low_q[group][row]}});
       end
       head_next = head_next | (group_value & {64{high_q[group]}});
     end

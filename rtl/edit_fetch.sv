@@ -166,13 +166,17 @@ module edit_fetch (
     logic        tunnel;
   } front_t;
 
-  logic [3:0] arrive_queue;
-  logic       arrive_tunnel;
-  front_t     kept [2];
-  front_t     taken [2];
+  logic [3:0]  arrive_queue;
+  logic        arrive_tunnel;
+  front_t      kept [2];
+  front_t      taken [2];
+  logic [1:0]  use_landed;
+  front_t      held [2];
+  logic [20:0] landed_low;
 
   assign arrive_queue  = read_data[127:124];
   assign arrive_tunnel = read_data[121];
+  assign landed_low    = {arrive_queue, 16'b1 << arrive_queue, arrive_tunnel};
 
   assign take[0] = head_place[0] ? next_take : head_take;
   assign take[1] = head_place[0] ? head_take : next_take;
@@ -261,8 +265,14 @@ module edit_fetch (
     assign kept[buffer]  = front_q.valid ? front_q : landed;
     assign taken[buffer] = from_buffer ? following : landed;
 
+    // The edit bank's read data come late from the north edge, so the
+    // choice between them and the buffered fields is made first and the
+    // read data pass one mux.
+    assign use_landed[buffer] = take[buffer] ? ~from_buffer : ~front_q.valid;
+    assign held[buffer]       = take[buffer] ? following : front_q;
+
     always_ff @(posedge clk) begin
-      front_q <= take[buffer] ? taken[buffer] : kept[buffer];
+      front_q <= use_landed[buffer] ? landed : held[buffer];
       if (rst) begin
         front_q.valid <= 1'b0;
       end
@@ -285,10 +295,10 @@ module edit_fetch (
   logic        stay_high;
   logic        moved_high;
   logic        later_high;
-  front_t      head_kept;
-  front_t      head_taken;
-  front_t      next_kept;
-  front_t      next_taken;
+  logic        head_front_valid;
+  logic        head_front_high;
+  logic        next_front_valid;
+  logic        next_front_high;
   logic [20:0] head_after;
   logic [20:0] next_after;
   logic        head_valid_after;
@@ -308,26 +318,29 @@ module edit_fetch (
   assign moved_high  = head_place[1] ^ head_place[0];
   assign later_high  = ~head_place[1];
 
-  assign head_kept  = kept[head_buffer];
-  assign head_taken = taken[head_buffer];
-  assign next_kept  = kept[next_buffer];
-  assign next_taken = taken[next_buffer];
+  assign head_front_valid = head_take ? taken[head_buffer].valid : kept[head_buffer].valid;
+  assign head_front_high  = head_take ? taken[head_buffer].high : kept[head_buffer].high;
+  assign next_front_valid = next_take ? taken[next_buffer].valid : kept[next_buffer].valid;
+  assign next_front_high  = next_take ? taken[next_buffer].high : kept[next_buffer].high;
+
+  // Queue fields, read data picked last
+  logic head_landed;
+  logic next_landed;
+
+  assign head_landed = advance ? use_landed[next_buffer] : use_landed[head_buffer];
+  assign next_landed = advance ? use_landed[head_buffer] : use_landed[next_buffer];
+  assign head_after  = head_landed ? landed_low
+                     : (advance ? held[next_buffer][20:0] : held[head_buffer][20:0]);
+  assign next_after  = next_landed ? landed_low
+                     : (advance ? held[head_buffer][20:0] : held[next_buffer][20:0]);
 
   always_comb begin
     if (advance) begin
-      head_after       = next_take ? next_taken[20:0] : next_kept[20:0];
-      next_after       = head_take ? head_taken[20:0] : head_kept[20:0];
-      head_valid_after = next_take ? next_taken.valid & (next_taken.high == moved_high)
-                                   : next_kept.valid & (next_kept.high == moved_high);
-      next_valid_after = head_take ? head_taken.valid & (head_taken.high == later_high)
-                                   : head_kept.valid & (head_kept.high == later_high);
+      head_valid_after = next_front_valid & (next_front_high == moved_high);
+      next_valid_after = head_front_valid & (head_front_high == later_high);
     end else begin
-      head_after       = head_take ? head_taken[20:0] : head_kept[20:0];
-      next_after       = next_take ? next_taken[20:0] : next_kept[20:0];
-      head_valid_after = head_take ? head_taken.valid & (head_taken.high == stay_high)
-                                   : head_kept.valid & (head_kept.high == stay_high);
-      next_valid_after = next_take ? next_taken.valid & (next_taken.high == moved_high)
-                                   : next_kept.valid & (next_kept.high == moved_high);
+      head_valid_after = head_front_valid & (head_front_high == stay_high);
+      next_valid_after = next_front_valid & (next_front_high == moved_high);
     end
   end
 

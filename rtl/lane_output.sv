@@ -186,19 +186,20 @@ module lane_output #(
   // lanes take it straight from the flops, with no decode after the long
   // wire across the block.
 
+  // cp_ready meets one AND a queue, behind which the done flop and the
+  // select of that queue's counter sit. Reset is folded into the other
+  // input, so that no gate follows it.
   logic [15:0] own_last;
+  logic [15:0] live_last;
   logic [15:0] handoff_last;
   logic [15:0] peer_last;
 
   assign own_last     = {16{cp_valid}} & held_last;
-  assign handoff_last = own_last & {16{cp_ready}};
+  assign live_last    = own_last & {16{!rst}};
+  assign handoff_last = live_last & {16{cp_ready}};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      done <= '0;
-    end else begin
-      done <= handoff_last;
-    end
+    done <= handoff_last;
   end
 
   always_comb begin
@@ -221,19 +222,17 @@ module lane_output #(
 
   assign incoming = peer_last | own_last;
 
+  // Both next values of a counter are ready before cp_ready, which only
+  // picks one.
   for (genvar queue = 0; queue < 16; queue++) begin : g_count
-    logic       bump;
     logic [5:0] advanced;
+    logic [5:0] kept;
 
-    assign bump     = peer_last[queue] || handoff_last[queue];
-    assign advanced = counts[queue] + 6'd1;
+    assign advanced = rst ? 6'd0 : counts[queue] + 6'd1;
+    assign kept     = rst ? 6'd0 : peer_last[queue] ? counts[queue] + 6'd1 : counts[queue];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
-        counts[queue] <= 6'd0;
-      end else if (bump) begin
-        counts[queue] <= advanced;
-      end
+      counts[queue] <= handoff_last[queue] ? advanced : kept;
     end
   end
 
