@@ -16,6 +16,7 @@ R1     f62e74e   synthesis            0.0        0.0        -         -         
 R2     working   detailed placement   -176       -14.2      -         212 tracks  -      trial floorplans, see record
 R3     f62e74e   detailed placement   -36.2      -0.134     -7.0 ps   0.0996      -      47.8% of a 74,542 um2 core
 R4     3cf0134   detailed placement   -132.0     -2.228     -6.9 ps   -           -      reverted, see record
+R5     907935c   detailed placement   -28.3      -0.206     -6.9 ps   0.0996      -      47.6% of a 74,579 um2 core
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 R2 ran on netlists of the RTL before the commits that shortened its long
@@ -33,3 +34,6 @@ The records are:
   committed floorplan.
 * ``placement_r4.rst`` (R4): copies of the descriptor row select, which
   moved the placement and were reverted.
+* ``placement_r5.rst`` (R5): the scheduler, edit fetch and lane paths
+  shortened, and the select copies brought back. R5 is the placement of
+  record.

@@ -35,6 +35,6 @@ holds them only just. The change was reverted (commit d63f456), and R3 was
 run again from the reverted commit with the same thread count. It gave the
 same figures to the picosecond, so the flow repeats exactly.
 
-The scheduler's place flags and the lanes' ``cp_ready`` logic must be
-shortened in the RTL before the descriptor change can come back. Until
-then R3 is the placement of record.
+The scheduler's place flags and the lanes' ``cp_ready`` logic had to be
+shortened in the RTL before the descriptor change could come back, which R5
+did.

@@ -6,7 +6,7 @@ bytes and its descriptor from the ingress lookup, and sends every copy of the
 packet, with its VLAN, MAC and VXLAN edits, to the egress queue manager on
 one of three copy lanes, in packet order for each of 16 queues and within
 the credits that each queue returns. It is one flat block, `barinas_mre`, in
-ASAP7 at 1.1 GHz (909 ps), with 11 SRAM macros and about 89,000 cells after
+ASAP7 at 1.1 GHz (909 ps), with 11 SRAM macros and about 88,000 cells after
 synthesis.
 
 ![Placed design](runs/placed.png)
@@ -25,19 +25,22 @@ in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Untunneled copies a cycle, groups of 6 | 3.0 or more | 3.000 | f62e74e, bench `test=untunneled` |
-| Tunneled copies a cycle, peak workload | 1.5 or more | 1.500 | f62e74e, bench `test=workload` |
-| First copy latency | 12 cycles or fewer | 10 | f62e74e, bench `test=latency` |
-| Copies a cycle, queues moving between lanes | near 3.0 | 3.000 | f62e74e, bench `test=alternate` |
-| Setup slack at SS, 909 ps | 0 ps or more | -36.2 ps after detailed placement (ideal clock) | f62e74e, run R3 |
-| Hold slack at FF | 0 ps or more | -7.0 ps after detailed placement (ideal clock, no hold repair yet) | f62e74e, run R3 |
-| Starting utilization | 46% | 45.95% | f62e74e, run R3 |
-| Aspect ratio | about 5:1 | 5.01 (611.0 x 122.0 um core, 615.5 x 126.4 um die) | f62e74e, run R3 |
-| SLVT share of cells | 32% or less | 3.0% after detailed placement | f62e74e, run R3 |
-| Scan chains | 32, balanced within one flop | 32 of 1,125 to 1,126 flops | f62e74e, run R3 |
-| Signals on M1 to M7, power on M8 and M9 | as stated | placement only, not routed | f62e74e, run R3 |
+| Untunneled copies a cycle, groups of 6 | 3.0 or more | 3.000 | 907935c, bench `test=untunneled` |
+| Tunneled copies a cycle, peak workload | 1.5 or more | 1.500 | 907935c, bench `test=workload` |
+| First copy latency | 12 cycles or fewer | 10 | 907935c, bench `test=latency` |
+| Copies a cycle, queues moving between lanes | near 3.0 | 3.000 | 907935c, bench `test=alternate` |
+| Setup slack at SS, 909 ps | 0 ps or more | -28.3 ps after detailed placement (ideal clock) | 907935c, run R5 |
+| Hold slack at FF | 0 ps or more | -6.9 ps after detailed placement (ideal clock, no hold repair yet) | 907935c, run R5 |
+| Starting utilization | 46% | 45.96% | 907935c, run R5 |
+| Aspect ratio | about 5:1 | 5.01 (611.3 x 122.0 um core, 615.5 x 126.4 um die) | 907935c, run R5 |
+| SLVT share of cells | 32% or less | 4.1% after detailed placement | 907935c, run R5 |
+| Scan chains | 32, balanced within one flop | 32 of 1,131 to 1,132 flops | 907935c, run R5 |
+| Signals on M1 to M7, power on M8 and M9 | as stated | placement only, not routed | 907935c, run R5 |
 | Static IR drop at the workload's power | 2.4% or less | not measured | |
 | Sign-off at 1.1 GHz | SIGNOFF PASS | not run in full | |
+
+Setup at placement is within 5% of the period. The last failing paths run
+from lane 0's `cp_ready` pin to its own order counters (runs/placement_r5.rst).
 
 ## Building and testing
 
