@@ -193,7 +193,7 @@ header every two cycles. A row is freed when its header has been read, so the
 
 The 256 waiting descriptors are held in flip-flops, with one clock gate for
 each entry. Their 16,384 flops are the largest group of cells in the block,
-almost half of the 36,031 flops of the synthesized design.
+almost half of the 36,209 flops of the synthesized design.
 
 The kit's SRAM views are typical only. Every figure here that rests on their
 timing is an estimate.
@@ -411,8 +411,8 @@ one flop. Each chain runs from ``scan_in[c]`` on the north edge to
 inverts the data it shifts. No chain ends on the first stage of a
 synchronizer.
 
-Shift runs at 100 MHz with ``scan_en`` high. With the 36,031 flops of the
-synthesized design, a chain holds 1,125 or 1,126 flops and one load takes
+Shift runs at 100 MHz with ``scan_en`` high. With the 36,209 flops of the
+synthesized design (run R5), a chain holds 1,131 or 1,132 flops and one load takes
 about 11.3 us. Shift has its
 own mode, port budgets and hold repair. The scan ports are declared in the
 RTL, with ``scan_out`` tied low until the chains are stitched.
