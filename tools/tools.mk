@@ -34,6 +34,15 @@ PNR_RUN       = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 PNR_CHECK     = $(PNR) --no-guess -no_init -no_splash -threads $(THREADS) -exit tools/pnr_check.tcl
 PNR_VERSION   = $(PNR) --version
 
-# Simulator: compile and run in one call
-SIM_RUN       = $(SIM) sim
+# Clock tree builder options. The flow's CTS_ARGS takes the place of its
+# own list, so the buffer list is repeated here. Without a skew bound the
+# tree builder spends skew on timing.
+PNR_CTS_ARGS  = -buf_list BUFx12f_ASAP7_75t_L -max_skew 25 -clone_clock_gates
+
+# Hook after detailed routing: repair on extracted wires, with the router's
+# own command (tools/route_repair.tcl)
+PNR_ROUTE_HOOK = $(abspath tools/route_repair.tcl)
+
+# Simulator: compile and run in one call (tools/sim.sh [--gate] TOP THREADS ARG...)
+SIM_RUN       = $(abspath tools/sim.sh)
 SIM_VERSION   = $(SIM) --version

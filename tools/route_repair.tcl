@@ -1,0 +1,20 @@
+# ------------------------------------------------------------------
+# route_repair.tcl
+# Timing repair on extracted wires after detailed routing
+# ------------------------------------------------------------------
+#
+# Sourced by the flow after detailed routing (POST_DETAIL_ROUTE_TCL, set
+# from PNR_ROUTE_HOOK in tools.mk). repair_routed_timing is the router's own
+# command: it extracts, repairs setup, hold and limits, routes the changes
+# again and undoes a round that made things worse.
+
+set_propagated_clock [all_clocks]
+
+repair_routed_timing \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -setup_margin 0 \
+  -hold_margin 2 \
+  -rounds 3
+
+report_worst_slack -max
+report_worst_slack -min
