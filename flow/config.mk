@@ -76,8 +76,33 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# The SRAM clock pins are taken off before the tree and hung on its leaves
+# after it. Timing is repaired in the post-tree hook, once the port budgets
+# have been read again against the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+
+# Hold is repaired to a small margin over the estimated wires, and the
+# routed design is repaired again on extracted ones.
+export HOLD_SLACK_MARGIN = 4
+
+# ------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_pre.tcl
+
+# The SRAM views have no layout, so the GDS holds empty cells for them.
+export GDS_ALLOW_EMPTY = fakeram.*

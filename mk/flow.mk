@@ -118,3 +118,53 @@ $(FLOW_WORK)/detail.done: $(FLOW_WORK)/place.done
 	cat $(FLOW_WORK)/place.done > $@
 
 place-detail: $(FLOW_WORK)/detail.done
+
+# ------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ------------------------------------------------------------------
+
+CTS_INPUTS   := flow/cts_pre.tcl flow/cts_post.tcl
+ROUTE_INPUTS := $(PNR_ROUTE_HOOK)
+FINAL_INPUTS := flow/final_pre.tcl
+
+FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
+FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds
+FINAL_SPEF := $(FLOW_RESULTS)/6_final.spef
+FINAL_V    := $(FLOW_RESULTS)/6_final.v
+
+.PHONY: cts route final
+
+$(FLOW_WORK)/cts.stamp: $(FLOW_WORK)/detail.done FORCE
+	@echo "$(PNR_CTS_ARGS)" | scripts/stamp.sh $@ - $(FLOW_WORK)/detail.done $(CTS_INPUTS)
+
+$(FLOW_WORK)/cts.done: $(FLOW_WORK)/cts.stamp
+	rm -f $(FLOW_RESULTS)/3_place.* $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-3_place do-3_place.sdc
+	$(FLOW) CTS_ARGS="$(PNR_CTS_ARGS)" do-4_1_cts do-4_cts
+	cat $(FLOW_WORK)/cts.stamp > $@
+
+cts: $(FLOW_WORK)/cts.done
+
+$(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_WORK)/cts.done $(ROUTE_INPUTS)
+
+$(FLOW_WORK)/route.done: $(FLOW_WORK)/route.stamp
+	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
+	$(FLOW) do-5_1_grt
+	$(FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) do-5_2_route
+	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	cat $(FLOW_WORK)/route.stamp > $@
+
+route: $(FLOW_WORK)/route.done
+
+$(FLOW_WORK)/final.stamp: $(FLOW_WORK)/route.done FORCE
+	@scripts/stamp.sh $@ $(FLOW_WORK)/route.done $(FINAL_INPUTS)
+
+$(FLOW_WORK)/final.done: $(FLOW_WORK)/final.stamp
+	rm -f $(FLOW_RESULTS)/6_*
+	$(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(FLOW) do-gds
+	test -s $(FINAL_DEF) && test -s $(FINAL_GDS) && test -s $(FINAL_V)
+	cat $(FLOW_WORK)/final.stamp > $@
+
+final: $(FLOW_WORK)/final.done
