@@ -100,7 +100,7 @@ else
     > "$build/files.f"
   # The simulator's command line is kept with the other tool settings
   sim_run=$(make -s --no-print-directory -f tools/tools.mk --eval 'sim-run: ; @echo $(SIM_RUN)' sim-run)
-  command=($sim_run -f "$build/files.f" --top tb_barinas_mre --timescale 1ns/1ps --threads 1)
+  command=($sim_run tb_barinas_mre 1 -f "$build/files.f")
 fi
 
 # ------------------------------------------------------------------
