@@ -10,6 +10,8 @@ THREADS ?= 8
 include tools/tools.mk
 include mk/synth.mk
 include mk/flow.mk
+include mk/power.mk
+include mk/sim.mk
 
 .PHONY: test ci signoff-quick early equiv-place
 

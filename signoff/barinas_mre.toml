@@ -3,13 +3,20 @@
 # Sign-off configuration of the flat block
 # ------------------------------------------------------------------
 
-include = "signoff/barinas_mre.limits.toml"
+include = ["signoff/barinas_mre.limits.toml", "signoff/bumps_$bumps.toml"]
 design  = "design.json"
+
+# IR feed points: two_rows as planned, or one_row for the row at y = 25 um
+# alone (-D bumps=one_row)
+# The layout comes from the flow's work folder (-D flow=FOLDER for a trial)
+[vars]
+bumps = "two_rows"
+flow  = "flow"
 
 [files]
 synth = "build/synth/barinas_mre.v"
-def   = "build/flow/results/asap7/barinas_mre/base/6_final.def"
-gds   = "build/flow/results/asap7/barinas_mre/base/6_final.gds"
+def   = "build/$flow/results/asap7/barinas_mre/base/6_final.def"
+gds   = "build/$flow/results/asap7/barinas_mre/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
