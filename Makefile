@@ -12,6 +12,8 @@ include mk/synth.mk
 include mk/flow.mk
 include mk/power.mk
 include mk/sim.mk
+include mk/handoff.mk
+include mk/layout_check.mk
 
 .PHONY: test ci signoff-quick early equiv-place
 

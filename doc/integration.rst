@@ -13,31 +13,50 @@ provide and what it receives.
 ========
 
 The views in the following table are handed over. They are built by the
-Makefile target ``handoff`` into ``build/handoff/`` from a clean checkout,
-and none of them is kept in the repository. That target needs the routed
-layout and is not in place yet (runs/ records how far the layout has
-reached).
+Makefile target ``handoff`` into ``build/handoff/`` from the final results
+of the layout flow, and none of them is kept in the repository.
 
 =================  ==============================  ====================================
 View               File                            Content
 =================  ==============================  ====================================
-GDS                ``barinas_mre.gds``             final layout with the cells and
-                                                   macros merged
-LEF                ``barinas_mre.lef``             outline, pins and obstructions
-Liberty            ``barinas_mre_SS.lib``,         timing model of the routed block,
-                   ``barinas_mre_TT.lib``,         one for each corner
-                   ``barinas_mre_FF.lib``
+GDS                ``barinas_mre.gds``             final layout with the standard cells
+                                                   merged and the SRAMs as empty cells
+LEF                ``barinas_mre.lef``             outline of the die, pins and
+                                                   obstructions
+Liberty            ``barinas_mre_ss.lib``,         timing model of the routed block,
+                   ``barinas_mre_tt.lib``,         one for each corner
+                   ``barinas_mre_ff.lib``
 netlist            ``barinas_mre.v``               final netlist with the scan chains
                                                    stitched
-SPEF               ``barinas_mre_SS.spef``,        parasitics of the final layout at
-                   ``barinas_mre_FF.spef``         the slow and fast corners
+SPEF               ``barinas_mre.spef``            parasitics of the final layout, one
+                                                   extraction for every corner
 SDC                ``func.sdc``, ``shift.sdc``     constraints of each mode
 =================  ==============================  ====================================
 
-Each Liberty view is written in a session with only its own corner loaded,
-from constraints without driving cells, so that the fast view carries the
-fast clock-to-output. The power grid scripts stand in ``flow/``, and the IR
-report of the peak workload is recorded in ``runs/``.
+The Liberty views model the functional mode. Each is written from
+``constraints/views.sdc`` in a session with only its own corner loaded, so
+that the fast view carries the fast clock-to-output. That file holds the
+clock of ``func.sdc`` with its uncertainty and derates, and ``scan_en`` at 0,
+and it sets no driving cell on the inputs. ``scan_en`` therefore has no arc
+in the views, and ``rst_n`` has a setup check but no hold check. The SRAMs
+have a typical view only, which serves at every corner.
+
+The setup and hold checks of the views include the on-chip variation
+derates of ``func.sdc``, but the clock-to-output arcs and the clock
+insertion delays do not. The top level must derate the block's arcs as it
+derates its own cells. ``func.sdc`` and ``shift.sdc`` source
+``/opt/signoff/sdc.tcl`` for their port budgets, so that file must be
+present where they are read.
+
+The target ends with a check of the views against the final DEF. The LEF
+must have the die's size, and the LEF, the netlist and each Liberty view
+must have exactly the DEF's signal ports with their directions. Each
+Liberty view must have an arc from ``clk`` to every output, and setup and
+hold checks on the other inputs. Every output must also leave earlier at FF
+than at TT, and earlier at TT than at SS. The target ``handoff-bad`` shows
+the check rejecting damaged copies of the views. The power grid scripts
+stand in ``flow/``, and the IR report of the peak workload is recorded in
+``runs/``.
 
 2. Pins
 =======
