@@ -46,7 +46,7 @@ scan-sim-bad:
 # Reset from X
 # ------------------------------------------------------------------
 
-reset-sim:
+reset-sim: $(RESET_NETLIST)
 	status=0; \
 	$(SIM_ENV) scripts/reset_sim.sh rtl $(SIM_CHECK)/reset_rtl || status=1; \
 	$(SIM_ENV) scripts/reset_sim.sh netlist $(SIM_CHECK)/reset_netlist $(RESET_NETLIST) || status=1; \
