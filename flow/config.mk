@@ -43,6 +43,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export TARGET_UTILIZATION = 46
 export TARGET_ASPECT      = 5.0
 
+# RTL freeze: the core keeps the size that the targets above gave the
+# frozen netlist, 611.28 x 122.04 um (452 rows).
+export FROZEN_CORE_SIZE = 611.280 122.040
+
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl

@@ -74,6 +74,16 @@ for {set pass 0} {$pass < 4} {incr pass} {
   set taps      [expr {2 * $rows + 2 * $macro_rows + $rows * $width * $free / $tap_pitch / 2.0}]
   set tap_total [expr {$taps * $tap_area}]
 }
+# From RTL freeze on, the outline is fixed and the sizing above only
+# reports the utilization that the netlist gives in it.
+if {[info exists ::env(FROZEN_CORE_SIZE)] && $::env(FROZEN_CORE_SIZE) ne ""} {
+  lassign $::env(FROZEN_CORE_SIZE) width height
+  set rows  [expr {round($height / $row_height)}]
+  set sites [expr {round($width / $site_width)}]
+  if {abs($rows * $row_height - $height) > 1e-6 || abs($sites * $site_width - $width) > 1e-6} {
+    error "frozen core $width x $height um is not a whole number of rows and sites"
+  }
+}
 set core_area [expr {$width * $height}]
 set used      [expr {$cell_area + $macro_area + $tap_total}]
 
