@@ -97,6 +97,7 @@ module tb_barinas_mre;
   int      drop_percent  [LANES];
   int      stall_left    [LANES];
   bit      ready_last    [LANES];
+  int      handoffs      [LANES];
 
   int      first_valid_cycle  = -1;
   bit      in_reset_seen      = 1'b0;
@@ -109,6 +110,7 @@ module tb_barinas_mre;
       drop_percent[l]  = 0;
       stall_left[l]    = 0;
       ready_last[l]    = 1'b1;
+      handoffs[l]      = 0;
     end
   end
 
@@ -142,6 +144,7 @@ module tb_barinas_mre;
         if (cp_valid[l] === 1'b1 && desc[2] === 1'b1 && first_valid_cycle < 0)
           first_valid_cycle = bench_cycle;
         if (cp_valid[l] === 1'b1 && cp_ready[l]) begin
+          handoffs[l]++;
           if ($isunknown(desc)) begin
             bench_fail($sformatf("lane %0d handed off a beat with unknown descriptor bits", l));
           end
@@ -743,8 +746,14 @@ module tb_barinas_mre;
   // Copy port stalls
   // ================================================================
 
+  // The output register and skid buffer hold three beats, which a stopped
+  // lane hands off back to back once its first beat has waited this long
+  localparam int RESUME_WAIT  = 12;
+  localparam int RESUME_BEATS = 3;
+
   task automatic test_stall();
-    int shorts [3];
+    logic [127:0] entries [$];
+    int           shorts  [3];
     ample_credits();
     bring_up();
     gen.write_tables_base(8);
@@ -754,6 +763,9 @@ module tb_barinas_mre;
     gen.define_random_group(63, 30, 3, 0, 50);
     gen.define_random_group(64, 40, 6, 0, 50);
     gen.define_random_group(65, 50, 12, 0, 30);
+    for (int k = 0; k < 12; k++)
+      entries.push_back(gen.random_entry(k, 0));
+    gen.define_group(66, 70, 12, 0, entries);
     shorts = '{60, 61, 62};
     wait_idle(3000);
     tick(100);
@@ -774,6 +786,35 @@ module tb_barinas_mre;
         stall_left[0] = 8;
         wait_idle(300);
       end
+    end
+
+    // Each lane stopped with four copies due, then released
+    for (int l = 0; l < LANES; l++) begin
+      int base;
+      int shown;
+      int counted;
+      base          = board.packets;
+      stall_left[l] = 1000;
+      gen.send_random_data(66);
+      wait_accepted(base + 1, 50);
+      shown = 0;
+      for (int c = 0; c < 100 && shown < RESUME_WAIT; c++) begin
+        tick();
+        shown = cp_valid[l] === 1'b1 ? shown + 1 : 0;
+      end
+      if (shown < RESUME_WAIT)
+        bench_fail($sformatf("lane %0d shows no waiting beat for the resume case", l));
+      stall_left[l] = 0;
+      counted       = handoffs[l];
+      for (int c = 1; c <= RESUME_BEATS; c++) begin
+        tick();
+        if (handoffs[l] != counted + c) begin
+          bench_fail($sformatf("lane %0d resumes with an idle cycle: %0d beats in the first %0d cycles of cp_ready high, expected %0d",
+                               l, handoffs[l] - counted, c, c));
+          break;
+        end
+      end
+      wait_idle(300);
     end
 
     // Single-cycle ready drops, one lane at a time, then all, then every other cycle
