@@ -384,17 +384,22 @@ Clock          Mode    Period    Source
 ``shift_clk``  shift   10 ns     ``clk``, asynchronous to ``core_clk``
 =============  ======  ========  ============================================
 
-``clk`` enters at the middle of the north edge. A balanced fishbone trunk on
-M6 and M7 carries it from the pin to taps along the strip, with the same
-length of wire and the same buffering from the root to every tap. The tree
-builder builds the local trees below the taps with a bound on skew. A single
-spine from above the center would clock lane 2's port registers 105 to 160 ps
-after the center's.
+``clk`` enters at the middle of the north edge. The tree builder builds the
+whole tree from the pin, balanced to a skew bound of 25 ps, with LVT
+``BUFx12f`` buffers and its wires priced on M5. It copies a clock gate down
+to groups of its registers where that clocks the gate later, so that an
+enable from a port keeps more of the cycle. The plan's hand-drawn fishbone
+trunk on M6 and M7 was not needed for the port windows: in run R8 the port
+registers lie within 24.6 ps of their mean at SS and 25.7 ps at FF, and the
+insertion delay at the flops is 369 to 425 ps at SS.
 
 Registers on port paths must be clocked within 30 ps of their mean arrival,
 at SS and at FF. Port budgets count from that mean arrival. The SRAM clock
-pins are kept off the tree builder's macro tree and are joined to the register
-tree afterwards, so each macro is clocked with the flops around it.
+pins are kept off the tree builder's macro tree and are joined afterwards to
+the nearest leaf that clocks plain registers. In run R8 they are clocked 402
+to 461 ps after the pin at SS, against a flop mean of 390 ps. The late ones
+are the tunnel banks of lanes 0 and 2, whose nearest such leaf lies about
+115 um away, because the registers around them are all behind clock gates.
 
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, one for each pipeline
 stage of each lane and one for each descriptor entry. Their test enable is
@@ -450,10 +455,31 @@ The synthesized design has more cells than the estimate, mostly in the
 descriptor store's 256-way read and in the lanes' rotators and skid buffers.
 Two lanes would come nearer the estimate but cannot reach 3.0 copies a
 cycle, so ``LANES`` stays at 3 (runs/synth_count.rst). The outline comes
-from the first synthesis by the formula above, and the layout flow derives
-it again from each netlist until RTL freeze, when it is fixed.
+from the first synthesis by the formula above, and the layout flow derived
+it again from each netlist until RTL freeze.
 
-11.2 Arrangement
+11.2 RTL freeze
+---------------
+
+The RTL is frozen at commit 907935c, whose netlist the routed layout of
+record (run R9) implements, and the outline is fixed as given in the
+following table (``FROZEN_CORE_SIZE`` in ``flow/config.mk``).
+
+=========================  ======================================
+Quantity                   Frozen value
+=========================  ======================================
+die                        615.60 x 126.36 um, 77,787 um2
+core                       611.28 x 122.04 um, 74,601 um2
+aspect of the core         5.01
+rows                       452 rows of 0.27 um
+starting utilization       46.0%, scan-mapped cells, taps, macros
+utilization after routing  50.1%, without taps and fillers
+=========================  ======================================
+
+A later change of the RTL must fit this outline, and the floorplan then only
+reports the utilization that the new netlist gives in it.
+
+11.3 Arrangement
 ----------------
 
 From west to east the strip holds lane 0, the center, lane 1 and lane 2. The
@@ -571,18 +597,25 @@ and the resulting power is recorded in ``runs/``.
 
 VDD and VSS bumps sit on a staggered array at (25 + 50i, 25 + 50j) um in
 block coordinates, with VDD where i + j is even and VSS where it is odd. Each
-bump feeds the M9 straps of its rail under a 20 um pad. Over the 615.5 x
-126.4 um die the array gives two rows, at y = 25 and 75 um, of 12 sites
+bump feeds the M9 straps of its rail under a 20 um pad. Over the 615.6 x
+126.36 um die the array gives two rows, at y = 25 and 75 um, of 12 sites
 each. Each rail then has 12 bumps, one every 100 um in a row and offset by
 50 um between rows.
 
 A bump is counted as a feed point only where its pad lies over the outline,
-so its centre must lie between y = 10 and 116.4 um. The row at y = 125 um
+so its centre must lie between y = 10 and 116.36 um. The row at y = 125 um
 therefore feeds nothing, because its pads reach past the north edge. The
 106 um band holds two rows at the planned offset but only one at some
-others. With the single row at y = 25 um, the VSS bumps stand 75 um from the
-west end and 90 um from the east end, and the north edge is 101 um from the
-row.
+others. With the single row at y = 25 um, the VDD bumps stand 25 um from the
+west end and 90.6 um from the east end, the VSS bumps 75 um and 40.6 um, and
+the north edge is 101 um from the row.
+
+The sign-off configuration takes each bump as feed points on the M9 straps
+of its rail under the pad, ten on each strap at a 2 um step
+(``scripts/bump_sources.py``, which writes ``signoff/bumps_two_rows.toml``
+and ``signoff/bumps_one_row.toml`` from the floorplan DEF). M9 runs north to
+south in straps 1.6 um wide at a 6.4 um pitch, so a pad covers three or four
+straps of its rail.
 
 The grid is built from these layers:
 
