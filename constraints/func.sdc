@@ -47,31 +47,43 @@ set_load 4 [all_outputs]
 # Port budgets against the mean clock arrival
 # ------------------------------------------------------------------
 
+# The mean arrival is added to each delay as a number, not given as a
+# reference pin. The register nearest the mean lies behind a clock gate whose
+# enable comes from the ports, and the timer's path search from an input
+# through the clock of its own reference pin did not end within an hour.
+# Before the tree the mean is 0.
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set clock_mean [mean_clock_arrival core_clk]
+
+proc input_budget {budget} {
+  expr {$budget + $::clock_mean}
+}
+proc output_budget {budget} {
+  expr {$budget - $::clock_mean}
+}
 
 # ------------------------------------------------------------------
 # North: header stream
 # ------------------------------------------------------------------
 
 set header_inputs [get_ports {hdr_valid hdr_data[*] hdr_desc[*]}]
-set_input_delay {*}$outside -max 410 $header_inputs
-set_input_delay {*}$outside -min   0 $header_inputs
+set_input_delay -clock core_clk -max [input_budget 410] $header_inputs
+set_input_delay -clock core_clk -min [input_budget 0] $header_inputs
 
-set_output_delay {*}$outside -max 365 [get_ports hdr_ready]
-set_output_delay {*}$outside -min   0 [get_ports hdr_ready]
+set_output_delay -clock core_clk -max [output_budget 365] [get_ports hdr_ready]
+set_output_delay -clock core_clk -min [output_budget 0] [get_ports hdr_ready]
 
 # ------------------------------------------------------------------
 # South: copy streams and credits
 # ------------------------------------------------------------------
 
 set south_inputs [get_ports {cp_ready[*] cr_count[*]}]
-set_input_delay {*}$outside -max 455 $south_inputs
-set_input_delay {*}$outside -min   0 $south_inputs
+set_input_delay -clock core_clk -max [input_budget 455] $south_inputs
+set_input_delay -clock core_clk -min [input_budget 0] $south_inputs
 
 set south_outputs [get_ports {cp_valid[*] cp_data[*] cp_desc[*] cr_active}]
-set_output_delay {*}$outside -max 365 $south_outputs
-set_output_delay {*}$outside -min   0 $south_outputs
+set_output_delay -clock core_clk -max [output_budget 365] $south_outputs
+set_output_delay -clock core_clk -min [output_budget 0] $south_outputs
 
 # ------------------------------------------------------------------
 # Scan
@@ -79,11 +91,11 @@ set_output_delay {*}$outside -min   0 $south_outputs
 
 # The chains carry no function in this mode. Their ports keep the budgets of
 # their edges so that every endpoint stays constrained.
-set_input_delay {*}$outside -max 410 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min   0 [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -max [input_budget 410] [get_ports {scan_in[*]}]
+set_input_delay -clock core_clk -min [input_budget 0] [get_ports {scan_in[*]}]
 
-set_output_delay {*}$outside -max 365 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -max [output_budget 365] [get_ports {scan_out[*]}]
+set_output_delay -clock core_clk -min [output_budget 0] [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Reset

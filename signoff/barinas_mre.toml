@@ -6,6 +6,10 @@
 include = ["signoff/barinas_mre.limits.toml", "signoff/bumps_$bumps.toml"]
 design  = "design.json"
 
+# The timing audit of a mode took 34 minutes at 125,000 cells on a loaded
+# machine, so every tool gets twice the standard time.
+patience = 2
+
 # IR feed points: two_rows as planned, or one_row for the row at y = 25 um
 # alone (-D bumps=one_row)
 # The layout comes from the flow's work folder (-D flow=FOLDER for a trial)
