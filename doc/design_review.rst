@@ -87,8 +87,11 @@ covers it. Section numbers refer to the specification.
      - A spine from above the center clocks lane 2's port registers 105 to
        160 ps late
      - medium
-     - Balanced fishbone trunk from the middle of the north edge (9)
-     - sign-off clocks check, clock spread script
+     - Clock pin at the middle of the north edge, and a tree balanced to a
+       25 ps skew bound with clock gates copied down to their registers,
+       in place of the planned fishbone trunk (9)
+     - sign-off clocks check, ``make check-layout``: 24.6 ps (SS) and
+       25.7 ps (FF) off the mean in R8
    * - R2-1
      - Groups A (queues 0, 1, 2 then 3, 4, 5) and B (1, 2, 0 then 4, 5, 3)
        alternating, where the issue-time wait gives about one copy a cycle

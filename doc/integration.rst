@@ -161,15 +161,18 @@ workload's power, covers the block's grid from the bumps to the cells. Any
 drop in the package and the bumps themselves adds to it and belongs to the
 chip's own budget.
 
-The IR run reports both cases in the following table. Both figures are
-recorded in ``runs/``.
+The IR run reports both cases in the following table, at the peak
+workload's power of 127 mW (sign-off run of layout R9, TT corner, recorded
+in ``runs/``).
 
-==============================  ============================  =======
-Case                            Sources                       Limit
-==============================  ============================  =======
-two rows (planned)              11 VDD and 11 VSS bumps       2.4%
-one row at y = 25 um            6 VDD and 5 VSS bumps         2.4%
-==============================  ============================  =======
+==============================  ==================  ==============  =======
+Case                            Bumps on each rail  Worst drop      Limit
+==============================  ==================  ==============  =======
+two rows (planned)              12                  2.32%, 16.3 mV  2.4%
+one row at y = 25 um            6                   4.87%, 34.1 mV  2.4%
+==============================  ==================  ==============  =======
 
-If the one-row figure exceeds the limit, the planned offset is a condition of
-integration and must be kept at the top level.
+The one-row case exceeds the limit on both rails (VDD 4.87%, VSS 3.60%),
+with the worst drop at the tunnel banks near the ends of the strip. The
+planned offset, with two rows of bumps over the outline, is therefore a
+condition of integration and must be kept at the top level.

@@ -267,6 +267,14 @@ The measured rates are recorded in ``runs/`` for each sweep run, beside these
 bounds. The sweep run fails on a wrong beat only, not on a rate below its
 bound.
 
+The rates of the table hold while each queue stays in one lane from packet
+to packet. When the queues of back-to-back packets move between lanes, a
+copy waits for the earlier copy of its queue on the other lane to be handed
+off. The alternate run (groups of 6) still reaches 3.000 copies a cycle, but
+a trial with alternating groups of 12 whose queues change lanes between
+packets reached 2.824. That case is below the requirement of three copies a
+cycle for groups of six or more, and is open.
+
 6. Ordering
 ===========
 
