@@ -47,13 +47,12 @@ set_load 4 [all_outputs]
 # Port budgets against the mean clock arrival
 # ------------------------------------------------------------------
 
-# The mean arrival is added to each delay as a number, not given as a
-# reference pin. The register nearest the mean lies behind a clock gate whose
-# enable comes from the ports, and the timer's path search from an input
-# through the clock of its own reference pin did not end within an hour.
-# A reference pin's arrival would carry the derates, so the mean does too:
-# late for launching inputs and holding outputs, early for the setup of
-# outputs and the hold of inputs. Before the tree the mean is 0.
+# The mean arrival is added to each delay as a number rather than given as
+# a reference pin, so the budgets do not hang on the one register nearest the
+# mean, which lies behind a clock gate enabled from the ports. A reference
+# pin's arrival would carry the derates, so the mean does too: late for
+# launching inputs and holding outputs, early for the setup of outputs and
+# the hold of inputs. Before the tree the mean is 0.
 source /opt/signoff/sdc.tcl
 set clock_mean [mean_clock_arrival core_clk]
 set mean_late  [expr {1.05 * $clock_mean}]
