@@ -47,39 +47,31 @@ set_load 4 [all_outputs]
 # Port budgets against the mean clock arrival
 # ------------------------------------------------------------------
 
-# The mean arrival is added to each delay as a number rather than given as
-# a reference pin, so the budgets do not hang on the one register nearest the
-# mean, which lies behind a clock gate enabled from the ports. A reference
-# pin's arrival would carry the derates, so the mean does too: late for
-# launching inputs and holding outputs, early for the setup of outputs and
-# the hold of inputs. Before the tree the mean is 0.
 source /opt/signoff/sdc.tcl
-set clock_mean [mean_clock_arrival core_clk]
-set mean_late  [expr {1.05 * $clock_mean}]
-set mean_early [expr {0.95 * $clock_mean}]
+set outside [at_mean_arrival core_clk]
 
 # ------------------------------------------------------------------
 # North: header stream
 # ------------------------------------------------------------------
 
 set header_inputs [get_ports {hdr_valid hdr_data[*] hdr_desc[*]}]
-set_input_delay -clock core_clk -max [expr {410 + $mean_late}] $header_inputs
-set_input_delay -clock core_clk -min [expr {0 + $mean_early}] $header_inputs
+set_input_delay {*}$outside -max 410 $header_inputs
+set_input_delay {*}$outside -min   0 $header_inputs
 
-set_output_delay -clock core_clk -max [expr {365 - $mean_early}] [get_ports hdr_ready]
-set_output_delay -clock core_clk -min [expr {0 - $mean_late}] [get_ports hdr_ready]
+set_output_delay {*}$outside -max 365 [get_ports hdr_ready]
+set_output_delay {*}$outside -min   0 [get_ports hdr_ready]
 
 # ------------------------------------------------------------------
 # South: copy streams and credits
 # ------------------------------------------------------------------
 
 set south_inputs [get_ports {cp_ready[*] cr_count[*]}]
-set_input_delay -clock core_clk -max [expr {455 + $mean_late}] $south_inputs
-set_input_delay -clock core_clk -min [expr {0 + $mean_early}] $south_inputs
+set_input_delay {*}$outside -max 455 $south_inputs
+set_input_delay {*}$outside -min   0 $south_inputs
 
 set south_outputs [get_ports {cp_valid[*] cp_data[*] cp_desc[*] cr_active}]
-set_output_delay -clock core_clk -max [expr {365 - $mean_early}] $south_outputs
-set_output_delay -clock core_clk -min [expr {0 - $mean_late}] $south_outputs
+set_output_delay {*}$outside -max 365 $south_outputs
+set_output_delay {*}$outside -min   0 $south_outputs
 
 # ------------------------------------------------------------------
 # Scan
@@ -87,11 +79,11 @@ set_output_delay -clock core_clk -min [expr {0 - $mean_late}] $south_outputs
 
 # The chains carry no function in this mode. Their ports keep the budgets of
 # their edges so that every endpoint stays constrained.
-set_input_delay -clock core_clk -max [expr {410 + $mean_late}] [get_ports {scan_in[*]}]
-set_input_delay -clock core_clk -min [expr {0 + $mean_early}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 410 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min   0 [get_ports {scan_in[*]}]
 
-set_output_delay -clock core_clk -max [expr {365 - $mean_early}] [get_ports {scan_out[*]}]
-set_output_delay -clock core_clk -min [expr {0 - $mean_late}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 365 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Reset
