@@ -17,6 +17,10 @@ R2     working   detailed placement   -176       -14.2      -         212 tracks
 R3     f62e74e   detailed placement   -36.2      -0.134     -7.0 ps   0.0996      -      47.8% of a 74,542 um2 core
 R4     3cf0134   detailed placement   -132.0     -2.228     -6.9 ps   -           -      reverted, see record
 R5     907935c   detailed placement   -28.3      -0.206     -6.9 ps   0.0996      -      47.6% of a 74,579 um2 core
+R6     working   GDS                  -30.0      -0.041     +3.2 ps   -           0      RVT tree, stock gates
+R7     working   GDS                  +34.5      0.0        +2.3 ps   -           0      LVT tree, gate copies
+R8     b7cc921   GDS                  +34.5      0.0        +2.3 ps   -           0      same as R7
+R9     13777d0   GDS                  +34.5      0.0        +2.3 ps   474 tracks  0      50.1% of a 74,601 um2 core
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 R2 ran on netlists of the RTL before the commits that shortened its long
@@ -35,5 +39,19 @@ The records are:
 * ``placement_r4.rst`` (R4): copies of the descriptor row select, which
   moved the placement and were reverted.
 * ``placement_r5.rst`` (R5): the scheduler, edit fetch and lane paths
-  shortened, and the select copies brought back. R5 is the placement of
-  record.
+  shortened, and the select copies brought back.
+* ``routing_r6_r9.rst`` (R6 to R9): clock tree, routing and GDS, and the
+  sign-off run of the layout of record, R9.
+
+From R6 on, setup and hold are the flow's final report on extracted wires
+with propagated clocks, DRC is the detailed router's count, and overflow is
+that of global routing.
+
+The sign-off runs of the routed layout are excerpted in these files:
+
+* ``signoff_r7.txt``: the first full run, on layout R7, which is the same
+  DEF as R9.
+* ``signoff_record.txt``: the run of the main checks with ``--record`` at
+  commit 21f6d9a, which wrote ``signoff.csv``, the recorded figures.
+* ``signoff_one_row.txt``: the IR case with the single bump row at
+  y = 25 um (DR-9).

@@ -9,38 +9,47 @@ the credits that each queue returns. It is one flat block, `barinas_mre`, in
 ASAP7 at 1.1 GHz (909 ps), with 11 SRAM macros and about 88,000 cells after
 synthesis.
 
-![Placed design](runs/placed.png)
+![Routed design](runs/routed.png)
 
-The picture shows the placed strip (611 x 122 um core): lane 0, the center
-with the header store, edit banks and group table, then lanes 1 and 2, from
-west to east. Headers enter on the north edge and copies leave on the south
-edge.
+The picture shows the routed strip (611 x 122 um core, run R9): lane 0, the
+center with the header store, edit banks and group table, then lanes 1 and
+2, from west to east. Headers enter on the north edge and copies leave on
+the south edge.
 
 ## Status
 
-The full design is synthesized and placed. Clock tree, routing, GDS and the
-whole sign-off run are not done yet, so the block is **not signed off**.
-Figures below name the commit and the run that gave them. Runs are recorded
-in [runs/](runs/README.rst).
+The full design has been taken through the clock tree, routing and the GDS,
+and the whole sign-off command has been run on it. The RTL is frozen at
+commit 907935c and the outline is fixed (doc/specification.rst, section
+11.2). The block is **not signed off**. The full run of the routed layout
+passed 24 checks and ended in SIGNOFF FAIL: clocks, sdc, constrained and
+exceptions ended in errors because the command's timing audit of the
+functional mode did not finish within its time limit, and the record check
+found no `runs/signoff.csv`, which a later run of the main checks with
+`--record` wrote. The
+four timing items stand in `signoff/pending` as `tool:` rows, with the
+project's own checks that stand in for them (runs/routing_r6_r9.rst,
+section 4). Open design items are the rate of alternating groups of 12
+whose queues change lanes (2.824 copies a cycle) and the one-row IR case. Figures below name the commit and the run that gave them. Runs are
+recorded in [runs/](runs/README.rst).
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
 | Untunneled copies a cycle, groups of 6 | 3.0 or more | 3.000 | 907935c, bench `test=untunneled` |
 | Tunneled copies a cycle, peak workload | 1.5 or more | 1.500 | 907935c, bench `test=workload` |
 | First copy latency | 12 cycles or fewer | 10 | 907935c, bench `test=latency` |
-| Copies a cycle, queues moving between lanes | near 3.0 | 3.000 | 907935c, bench `test=alternate` |
-| Setup slack at SS, 909 ps | 0 ps or more | -28.3 ps after detailed placement (ideal clock) | 907935c, run R5 |
-| Hold slack at FF | 0 ps or more | -6.9 ps after detailed placement (ideal clock, no hold repair yet) | 907935c, run R5 |
-| Starting utilization | 46% | 45.96% | 907935c, run R5 |
-| Aspect ratio | about 5:1 | 5.01 (611.3 x 122.0 um core, 615.5 x 126.4 um die) | 907935c, run R5 |
-| SLVT share of cells | 32% or less | 4.1% after detailed placement | 907935c, run R5 |
-| Scan chains | 32, balanced within one flop | 32 of 1,131 to 1,132 flops | 907935c, run R5 |
-| Signals on M1 to M7, power on M8 and M9 | as stated | placement only, not routed | 907935c, run R5 |
-| Static IR drop at the workload's power | 2.4% or less | not measured | |
-| Sign-off at 1.1 GHz | SIGNOFF PASS | not run in full | |
-
-Setup at placement is within 5% of the period. The last failing paths run
-from lane 0's `cp_ready` pin to its own order counters (runs/placement_r5.rst).
+| Copies a cycle, queues moving between lanes | near 3.0 | 3.000 for groups of 6; 2.824 for groups of 12 (open) | 907935c, bench `test=alternate` and a trial run |
+| Setup slack at SS, 909 ps | 0 ps or more | +24.7 ps (FF +202 ps) | 8e264a3, sign-off of R7 (the DEF of R9) |
+| Hold slack at FF | 0 ps or more | +1.7 ps (SS +14.5 ps) | 8e264a3, sign-off of R7 (the DEF of R9) |
+| Port registers off their mean clock arrival | 30 ps or less at SS and FF | 24.6 ps, 25.7 ps | 13777d0, R9, `make check-layout` |
+| Starting utilization | 46% | 46.00% (50.1% routed) | 13777d0, run R9 |
+| Aspect ratio | about 5:1 | 5.01 (611.28 x 122.04 um core, 615.60 x 126.36 um die) | 13777d0, run R9 |
+| SLVT share of cells | 32% or less | 3.32% of cells, 1.61% of area | 13777d0, R9, `make check-layout` |
+| Scan chains | 32, balanced within one flop | 32 of 1,131 to 1,132 flops, shift passes | 13777d0, R9, `make scan-sim` |
+| Signals on M1 to M7, power on M8 and M9 | as stated | as stated, no router or DRC violation | 8e264a3, sign-off of R7 (the DEF of R9) |
+| Static IR drop at the workload's power (127 mW) | 2.4% or less | 2.32% with two bump rows; 4.87% with the single row at y = 25 um | 8e264a3, sign-off of R7 (the DEF of R9); 13777d0, one-row run of R9 |
+| Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.6% of branches | 8e264a3, sign-off of R7 (the DEF of R9) |
+| Sign-off at 1.1 GHz | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, 4 timing items ended on a time-out (`tool:` rows in `signoff/pending`), record missing | 8e264a3, sign-off of R7 (the DEF of R9) |
 
 ## Building and testing
 
@@ -57,6 +66,11 @@ runs on the RTL, ending in `N passed, N failed`. Other targets:
 | `make place` | floorplan, grid, scan and global placement in `build/flow/` |
 | `make check-place` | floorplan and scan targets held against the placed design |
 | `make place-detail` | timing repair and detailed placement |
+| `make cts`, `make route`, `make final` | clock tree, routing, filler cells, GDS and final report |
+| `make check-layout` | outline, SLVT share, insertion, skew and port-register spread on the routed design |
+| `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of netlists |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC in `build/handoff/` |
+| `make signoff` | all of the above from a clean checkout, then the sign-off command and the one-row IR case |
 | `make equiv`, `make equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | early sign-off on the placed design |
 | `make signoff-quick` | sign-off groups lock, design, bench, coverage and mutants |
