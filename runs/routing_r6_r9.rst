@@ -74,7 +74,9 @@ scan chains                              32 of 1,131 to 1,132 flops, shift passe
 =======================================  =========================================
 
 Global routing ended with some overflow, which detailed routing then
-resolved without a violation. The tunnel banks of lanes 0 and 2 are clocked
+resolved without a violation. The kit has no antenna rules and no metal
+density rules, so no diodes and no metal fill were added. Filler and decap
+cells fill every row, and the SRAMs stand in the GDS as empty cells. The tunnel banks of lanes 0 and 2 are clocked
 up to 71 ps after the flop mean, because the nearest leaf of plain registers
 lies about 115 um from their clock pins. Hold repair on their inputs covers
 that, at the price of buffers.
