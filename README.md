@@ -49,7 +49,7 @@ recorded in [runs/](runs/README.rst).
 | Signals on M1 to M7, power on M8 and M9 | as stated | as stated, no router or DRC violation | 8e264a3, sign-off of R7 (the DEF of R9) |
 | Static IR drop at the workload's power (127 mW) | 2.4% or less | 2.32% with two bump rows; 4.87% with the single row at y = 25 um | 8e264a3, sign-off of R7 (the DEF of R9); 13777d0, one-row run of R9 |
 | Coverage of the RTL | 90% of lines and branches | 99.4% of lines, 98.6% of branches | 8e264a3, sign-off of R7 (the DEF of R9) |
-| Sign-off at 1.1 GHz | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, 4 timing items ended on a time-out (`tool:` rows in `signoff/pending`), record missing | 8e264a3, sign-off of R7 (the DEF of R9) |
+| Sign-off at 1.1 GHz | SIGNOFF PASS | SIGNOFF FAIL: 24 passed, 4 timing items ended on a time-out (`tool:` rows in `signoff/pending`); figures since recorded in `runs/signoff.csv` (21f6d9a, run of the main checks) | 8e264a3, sign-off of R7 (the DEF of R9) |
 
 ## Building and testing
 
