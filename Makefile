@@ -64,8 +64,9 @@ ci: test signoff-quick place check-place check-place-bad equiv-place early \
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  := $(BUILD)/signoff/barinas_mre
 ONE_ROW_OUT  := $(BUILD)/signoff/one_row
+RELEASE_OUT  := $(BUILD)/signoff/release
 
-.PHONY: signoff ir-one-row ir-one-row-bad
+.PHONY: signoff ir-one-row ir-one-row-bad release
 
 # Every part runs even where an earlier one fails, and the target fails if
 # any did. RECORD=1 records the run's figures in runs/signoff.csv.
@@ -76,6 +77,12 @@ signoff: final
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(if $(RECORD),--record) || status=1; \
 	$(MAKE) ir-one-row || status=1; \
 	exit $$status
+
+# The release bars on the same routed block: every open item fails them.
+# The run has its own folder, so it may go side by side with the sign-off
+# run of `make signoff` once the flow has ended.
+release: final
+	signoff run $(CONFIG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT)
 
 # The one-row case is a figure for integration, judged there against the
 # limit. Its drop items may fail here, but a crash, an error, a missing

@@ -96,6 +96,7 @@ runs on the RTL, ending in `N passed, N failed`. Other targets:
 | `make scan-sim`, `make reset-sim` | scan shift and four-state reset simulations of netlists |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF by corner, SDC, grid script and bump files in `build/handoff/`, checked |
 | `make signoff` | the flow from a clean checkout, the project's checks, the sign-off command and the one-row IR case |
+| `make release` | the sign-off command with its release bars on the same routed block, in `build/signoff/release/` |
 | `make equiv`, `make equiv-place` | equivalence of the synthesized and placed netlists with the RTL |
 | `make early` | early sign-off on the placed design |
 | `make signoff-quick` | sign-off groups lock, design, bench, coverage and mutants |
