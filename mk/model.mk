@@ -102,3 +102,34 @@ model-bad:
 	    fi; \
 	  fi;) \
 	exit $$failed
+
+# ------------------------------------------------------------------
+# Rate models of lanes that order their rows at issue
+# ------------------------------------------------------------------
+
+RATE_SRC := model/rate
+RATE_DIR := $(BUILD)/model/rate
+
+.PHONY: rate-model rate-model-bad rate-study
+
+# The cycle model must give the RTL's measured rates
+rate-model:
+	python3 $(RATE_SRC)/check.py
+
+# A wrong expected rate must fail the check, on that case and by its count
+rate-model-bad:
+	@mkdir -p $(RATE_DIR)
+	@status=0; python3 $(RATE_SRC)/check.py --bad > $(RATE_DIR)/check_bad.log 2>&1 || status=$$?; \
+	if [ $$status = 1 ] && grep -q '^FAIL staircase  *6 ' $(RATE_DIR)/check_bad.log \
+	   && grep -qx 'failures: 1' $(RATE_DIR)/check_bad.log; then \
+	  echo "rate-model-bad: the wrong staircase rate is caught"; \
+	else \
+	  cat $(RATE_DIR)/check_bad.log; echo "rate-model-bad FAIL: exit $$status"; exit 1; \
+	fi
+
+# Named and random orders under each rule, about 25 minutes on one thread
+rate-study:
+	@mkdir -p $(RATE_DIR)
+	python3 $(RATE_SRC)/study.py $(RATE_DIR)/study.json > $(RATE_DIR)/study.log
+	python3 $(RATE_SRC)/tables.py $(RATE_DIR)/study.json > $(RATE_DIR)/tables.out
+	python3 $(RATE_SRC)/delay.py > $(RATE_DIR)/delay.out
