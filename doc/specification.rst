@@ -328,10 +328,11 @@ and 2.400 for 6, 9 and 12 untunneled copies, and 1.000 and 1.200 for 3 and
 lifts this bound while each lane takes a packet's rows in row order.
 Lane-moving traffic therefore stays below the requirement of three copies a
 cycle for groups of six or more, and of 1.5 for tunneled groups of three.
-This case is open. A scratch model of these rules in which a lane may take
-its rows of a packet in another order reached 3.0 for the ``(k + 1) mod N``
-order at every size and for the reverse order at 6 and 9 copies. That model
-leaves out the header rate and the header slots, and no such lane has been
+This case is open. In the rate models of ``model/rate``, a center that
+sorts each lane's rows of a packet by the issue slot of each queue's last
+copy reaches 3.0 at 9 and 12 copies for every order tried. At 6 copies it
+needs a fourth header slot a lane, and then reaches 3.0 for 85% of the
+orders of B (``runs/rate_lane_moving.rst``). No such center has been
 designed.
 
 The measured rates of two alternating groups A and B over the same queues,

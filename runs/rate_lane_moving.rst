@@ -53,13 +53,65 @@ The following table gives each attempt and its rates for groups of 6, 9 and
 ==  ============================================  =====================  =========================================
 
 Attempts 1, 3 and 4 were prototypes outside the repository, measured with
-the standard eleven runs passing. A scratch model of the section 6 rules, in
-which a lane may take its rows of a packet in another order than row order,
-reached 3.0 for the ``(k + 1) mod N`` order at every size and for the
-reverse order at 6 and 9 copies. It leaves out the header rate and the
-header slots, and no such lane has been designed.
+the standard eleven runs passing.
 
-3. Standing
+3. Rows ordered at issue: model study
+=====================================
+
+The register-level model in ``model/rate`` follows the center, the lane
+fronts, the header slots and the outputs for untunneled copies, and gives
+the RTL's 22 measured rates within 0.0035 (``make rate-model``). In it the
+center may sort each lane's rows of a packet before issue. The best simple
+rule found sorts them by the issue slot that each row's queue had in the
+packet before, ties in row order (the row rule). It needs the lane and slot
+of each queue's last copy (64 flops for 16 queues), a 3-bit key and six
+compares for up to four rows a lane, and entry buffers four rows deep. It
+permutes a packet's copies within one lane only, so the issue rule and the
+ordering argument of specification section 6 stand as written.
+
+The rates below come from ``make rate-study`` at commit e1436e3
+(``build/model/rate/tables.out``), at 6, 9 and 12 copies. The third column
+assumes that a lane knows all of its rows at no cost. The last two read
+every row of a packet in the lane before its first issue, as an entry
+buffer would, with three or four header slots a lane.
+
+============================  ===================  ===================  ===================  ===================
+Queue of copy ``k`` of B      RTL, row order       row rule, free       read first, 3 slots  read first, 4 slots
+============================  ===================  ===================  ===================  ===================
+``k``, no queue moves         3.000, 3.000, 3.000  3.000, 3.000, 3.000  2.500, 3.000, 3.000  3.000, 3.000, 3.000
+next lane in the same row     3.000, 3.000, 3.000  3.000, 3.000, 3.000  2.500, 3.000, 3.000  3.000, 3.000, 3.000
+``(k + 1) mod N``             2.000, 2.571, 3.000  3.000, 3.000, 3.000  2.500, 3.000, 3.000  3.000, 3.000, 3.000
+staircase                     2.672, 3.000, 3.000  2.667, 3.000, 3.000  2.500, 3.000, 3.000  3.000, 3.000, 3.000
+``N - 1 - k``, reverse        2.000, 2.250, 2.400  3.000, 3.000, 3.000  2.500, 3.000, 3.000  3.000, 3.000, 3.000
+============================  ===================  ===================  ===================  ===================
+
+Over every one of the 720 orders of B at 6 copies, and 300 random orders at
+9 and 12, the share of orders at 3.000 is given in the following table.
+
+=====  =========  ===============  ===================  ===================
+N      RTL        row rule, free   read first, 3 slots  read first, 4 slots
+=====  =========  ===============  ===================  ===================
+6      11.4%      75.0%            0.0% (2.500 each)    85.0% (lowest 2.568)
+9      49.3%      100%             100%                 100%
+12     60.3%      100%             100%                 100%
+=====  =========  ===============  ===================  ===================
+
+At 9 and 12 copies the row rule meets the goal for every order tried. At 6
+copies reading the rows first adds a cycle to the header slot loop, so three
+slots give 2.500 for every order, below the 3.000 that queues keeping their
+lanes reach today. A fourth slot a lane, about 1,536 flops, restores 3.000
+for every named order and for 85% of the orders. A search over the next
+packet's orders reaches the rest only with five slots and places. One
+register stage after the sort keeps every named rate but the staircase at
+6 (2.705), and two stages cut 6 and 9 copies to 2.400 and 2.571
+(``build/model/rate/delay.out``).
+
+No such center has been designed. The models leave out tunneled copies,
+credits below the ample case, ``cp_ready`` held low, partial rows, groups of
+more than 12 copies, the next-packet bypass of mixed groups, and area and
+timing.
+
+4. Standing
 ===========
 
 With attempt 2 in the layout of record, the closing run gives 2.000 at 6,

@@ -34,9 +34,13 @@ of 12 whose queues move between lanes (3.000). Open:
 
 - The goal of 3.0 copies a cycle for groups of six or more whose queues
   move between lanes: 2.000 at 6, 2.571 at 9 and 3.000 at 12. The hand-over
-  between lanes bounds such orders at 3r / (r + 1) copies a cycle, so the
-  lanes would have to send later copies ahead of a held one (specification
-  section 5, design review R3-2). It stands in `signoff/pending`.
+  between lanes bounds such orders at 3r / (r + 1) copies a cycle while
+  each lane takes its rows in row order (specification section 5, design
+  review R3-2). In the rate models, a center that sorts each lane's rows at
+  issue reaches 3.0 at 9 and 12 copies for every order tried, and at 6 only
+  with a fourth header slot and for 85% of the orders
+  ([runs/rate_lane_moving.rst](runs/rate_lane_moving.rst)). No such center
+  is designed. The goal stands in `signoff/pending`.
 - The single bump row: 3.72% on VDD and 3.30% on VSS, over the 2.4% limit,
   so two rows over the outline stay a condition of integration
   ([doc/ir_report.rst](doc/ir_report.rst)).
@@ -101,6 +105,7 @@ runs on the RTL, ending in `N passed, N failed`. Other targets:
 | `make early` | early sign-off on the placed design |
 | `make signoff-quick` | sign-off groups lock, design, bench, coverage and mutants |
 | `make model` | the two protocol models, outside CI |
+| `make rate-model`, `make rate-study` | the rate models of the copy lanes against the RTL's rates, and the study of row orders, outside CI |
 | `make ci` | everything that CI runs (`.ci/run`) |
 
 Stages are redone when the content of their inputs changes. `build/` may be
