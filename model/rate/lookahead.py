@@ -12,16 +12,7 @@ LANES = model.LANES
 
 def place(share, orders, lane_time, last):
     lane_time = list(lane_time)
-    placed = {}
-    for lane in range(LANES):
-        for slot, row in enumerate(orders[lane]):
-            queue = share[lane][row]
-            time = lane_time[lane] + 1
-            prior = last.get(queue)
-            if prior is not None:
-                time = max(time, prior[2] + (1 if prior[0] == lane else 2))
-            lane_time[lane] = time
-            placed[queue] = (lane, slot, time)
+    placed = model.place(share, orders, lane_time, last)
     merged = dict(last)
     merged.update(placed)
     return lane_time, merged

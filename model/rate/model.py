@@ -131,6 +131,22 @@ def lane_queues(queues):
     return [[queues[row * LANES + lane] for row in range(rows)] for lane in range(LANES)]
 
 
+def place(share, orders, lane_time, last, gap=2):
+    """Issue cycle of each copy of one packet, as (lane, slot, cycle) by
+    queue; lane_time moves on in place."""
+    placed = {}
+    for lane in range(LANES):
+        for slot, row in enumerate(orders[lane]):
+            queue = share[lane][row]
+            time = lane_time[lane] + 1
+            prior = last.get(queue)
+            if prior is not None:
+                time = max(time, prior[2] + (1 if prior[0] == lane else gap))
+            lane_time[lane] = time
+            placed[queue] = (lane, slot, time)
+    return placed
+
+
 def rate(n, queues_a, queues_b, rule, gap=2, packets=PACKETS, warm=WARM, trace=None):
     shares = (lane_queues(queues_a), lane_queues(queues_b))
     lane_time = [NONE] * LANES
@@ -142,17 +158,7 @@ def rate(n, queues_a, queues_b, rule, gap=2, packets=PACKETS, warm=WARM, trace=N
         upcoming = {queue: lane for lane, row in enumerate(shares[(packet + 1) % 2]) for queue in row}
         orders = [rule(lane, share[lane], last, upcoming) if callable(rule) else rule[packet % 2][lane]
                   for lane in range(LANES)]
-        placed = {}
-        for lane in range(LANES):
-            for slot, row in enumerate(orders[lane]):
-                queue = share[lane][row]
-                time = lane_time[lane] + 1
-                prior = last.get(queue)
-                if prior is not None:
-                    time = max(time, prior[2] + (1 if prior[0] == lane else gap))
-                lane_time[lane] = time
-                placed[queue] = (lane, slot, time)
-        last.update(placed)
+        last.update(place(share, orders, lane_time, last, gap))
         if trace is not None:
             trace.append([list(order) for order in orders])
         if packet == warm:
