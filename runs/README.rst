@@ -77,3 +77,6 @@ The sign-off runs of the routed layout are excerpted in these files:
   y = 25 um (DR-9), on R9.
 * ``signoff_r12.txt``: the closing run of layout R12 from a clean checkout
   of commit 6983ac2, ``make signoff RECORD=1``, which wrote ``signoff.csv``.
+* ``release_1.0.txt``: the release runs of commit 1983a43 on layout R12,
+  ``make signoff`` and ``make release`` side by side in one clean checkout,
+  with the one-row IR case and the hand-off checks.

@@ -7,10 +7,11 @@ packet, with its VLAN, MAC and VXLAN edits, to the egress queue manager on
 one of three copy lanes, in packet order for each of 16 queues and within
 the credits that each queue returns. It is one flat block, `barinas_mre`, in
 ASAP7 at 1.1 GHz (909 ps), with 11 SRAM macros and 91,942 standard cells
-after synthesis. **The block is not signed off.** The closing sign-off run
-of layout R12 (commit 6983ac2) ended in SIGNOFF OPEN: 26 checks passed, and
-the one open item is the goal on the rate of groups whose queues move
-between lanes.
+after synthesis. **The block is not signed off.** Release 1.0 is commit
+1983a43, layout R12. From a clean checkout of it, `make signoff` ended in
+SIGNOFF OPEN (27 checks passed) and `make release`, the sign-off command
+with its release bars, in SIGNOFF FAIL. The one item that fails both is the
+goal on the rate of groups whose queues move between lanes.
 
 ![Routed design](runs/routed.png)
 
@@ -49,7 +50,6 @@ of 12 whose queues move between lanes (3.000). Open:
   ([runs/closure_t1_r12.rst](runs/closure_t1_r12.rst)).
 - The group table clock mutant survives. The equivalence checker gave no
   answer on it, so its equivalence is argued, not proved.
-- Release 1.0 has not been made: `signoff run --release` has not run.
 
 The RTL was frozen at 907935c and changed once since, at d5de0ad, for the
 rate of queues that move between lanes (specification 11.2 and section 5).
@@ -79,6 +79,38 @@ and the run that gave them.
 | Timing audit (clocks, sdc, constrained, exceptions) | pass | pass, 6,207 s into the run | 6983ac2, closing run |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, grid scripts | all built, 71 checks of `make handoff` pass | 31e9138 on layout R12 |
 | Sign-off at 1.1 GHz | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, goals open | 6983ac2, closing run (`runs/signoff_r12.txt`) |
+| Release 1.0 | SIGNOFF PASS with `--release` | `make signoff` SIGNOFF OPEN, 27 passed; `make release` SIGNOFF FAIL on the goal | 1983a43, release runs (`runs/release_1.0.txt`) |
+
+## Release 1.0
+
+Release 1.0 is commit 1983a43. Its layout is R12: the flow in a clean
+checkout of that commit rebuilt R12's DEF byte for byte. In that checkout,
+`make signoff` ran the flow, the project's layout, scan and reset checks
+(all passing), the sign-off command and the one-row IR case, and
+`make release` ran the sign-off command with `--release` on the same build,
+side by side with the first. `make handoff` built every view and passed its
+71 checks, and `make handoff-bad` rejected all 28 damaged copies. Both
+verdicts and the reports' lines are in
+[runs/release_1.0.txt](runs/release_1.0.txt).
+
+| Run | Verdict |
+|---|---|
+| `make signoff` | SIGNOFF OPEN: 27 passed (the recorded figures within 2%), goals open |
+| `make release` | SIGNOFF FAIL: 27 passed, goals failed |
+
+The release is not signed off. Its open items, with their figures in the
+release runs:
+
+| Item | Figure | Limit or target |
+|---|---|---|
+| Copies a cycle, queues moving between lanes (goal) | 2.000 at 6, 2.571 at 9, 3.000 at 12 | 3.0 |
+| Static IR drop with the single bump row at y = 25 um | 3.72% on VDD, 3.30% on VSS (26.0 and 23.1 mV) | 2.4% (integration condition: two rows) |
+| Group table clock mutant | survives, equivalence argued, not proved | caught or proved equivalent |
+| Planned clock trunk | not used, 435 ps spread in its trial | plan only |
+
+Commits after 1983a43 add the rate models (`model/rate`), their study and
+this record, and change no file that the flow or the sign-off command
+reads.
 
 ## Building and testing
 
