@@ -29,11 +29,14 @@ T5     working   clock tree           -          -          -         -         
 R10    5a07c8e   GDS                  +23.1      0.0        +12.5 ps  820         0      50.6%, four-place lane front
 R11    05452c1   GDS                  +37.1      0.0        +10.8 ps  1181        0      50.1%, setup margins
 R12    6983ac2   GDS                  +37.1      0.0        +10.8 ps  1181        0      R11 with the new grid
+R13    1917b3b   GDS                  +37.2      0.0        +9.5 ps   404         0      52.0%, row-order lanes, trial
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 Trials T1 to T5 ran the flow's working tree on R9's netlist, and R10 to R12
 the RTL with the lane front of four places (d5de0ad). R12 was made from a
-clean checkout by the closing sign-off run.
+clean checkout by the closing sign-off run. R13 ran the RTL of the row-order
+trial (branch ``row-order``) from a clean checkout of commit 1917b3b, and is
+not in main.
 
 R2 ran on netlists of the RTL before the commits that shortened its long
 paths, so its figures are those of the working tree at the time and are not
@@ -77,6 +80,8 @@ The sign-off runs of the routed layout are excerpted in these files:
   y = 25 um (DR-9), on R9.
 * ``signoff_r12.txt``: the closing run of layout R12 from a clean checkout
   of commit 6983ac2, ``make signoff RECORD=1``, which wrote ``signoff.csv``.
+* ``signoff_r13.txt``: the run of trial R13 from a clean checkout of
+  commit 1917b3b, which is not in main.
 * ``release_1.0.txt``: the release runs of commit 1983a43 on layout R12,
   ``make signoff`` and ``make release`` side by side in one clean checkout,
   with the one-row IR case and the hand-off checks.

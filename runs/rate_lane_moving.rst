@@ -111,11 +111,79 @@ credits below the ample case, ``cp_ready`` held low, partial rows, groups of
 more than 12 copies, the next-packet bypass of mixed groups, and area and
 timing.
 
-4. Standing
+4. Trial R13: lanes that sort their rows
+========================================
+
+The row rule was built into the RTL on a branch, ``row-order``, as commits
+8179346 (RTL) and 36cb62e (specification), with the pending row removed in
+1917b3b. The scheduler keeps the lane and slot of each queue's last copy and
+hands each lane its keys. Each lane reads all of a packet's rows into an
+entry buffer of four rows before the first issues, takes them in the order
+of the keys, and has a fourth header slot. A lane share of more than four
+rows, and a packet that starts in an empty block, go in row order, which
+keeps the first-copy latency at 10 cycles. The branch is kept in the
+project's history by a merge that takes none of its changes, so main still
+builds release 1.0's design.
+
+The bench of commit 8179346 passed its 11 runs and the four-state reset and
+stall runs, and gave the rates in the following table.
+
+=====================================  ===================  ===================
+Order of B                             RTL of release 1.0   RTL of 8179346
+=====================================  ===================  ===================
+``(k + 1) mod N``, the alternate run   2.000, 2.571, 3.000  3.000, 3.000, 3.000
+staircase                              2.672, 3.000, 3.000  3.000, 3.000, 3.000
+``N - 1 - k``, reverse                 2.000, 2.250, 2.400  3.000, 3.000, 3.000
+all 720 orders at 6, share at 3.000    11.4%                85.0%
+300 orders at 9 and at 12              49.3%, 60.3%         100%, 100%
+=====================================  ===================  ===================
+
+Synthesis gave 99,255 cells and 39,512 flops, against 91,942 and 37,205.
+Of the new flops, 1,536 are the fourth header slots. Layout R13, made by
+``make signoff RECORD=1`` in a clean checkout of commit 1917b3b, routed with
+0 violations at +37.2 ps of setup and +9.5 ps of hold in the flow's final
+report, and 126,174 cells. Its sign-off run ended in SIGNOFF FAIL with 26 checks passed and one failed,
+electrical (``runs/signoff_r13.txt``). Its main figures are given in the
+following table beside those of release 1.0.
+
+==========================================  ==============  ==============
+Figure                                      R12, 1.0        R13
+==========================================  ==============  ==============
+goal ``bench_alternate_copies_per_cycle``   2.000, open     3.000, passes
+setup slack at SS                           +36.4 ps        +47.4 ps
+hold slack at FF                            +10.3 ps        +8.5 ps
+placed cells                                118,268         126,174
+power of the workload at TT                 125.43 mW       126.38 mW
+IR drop, two bump rows                      1.93%           1.71%
+mutants caught, all and control             96.7%, 100%     96.7%, 95.0%
+lines and branches covered                  99.4%, 98.6%    99.4%, 98.6%
+==========================================  ==============  ==============
+
+Two faults keep the trial out of main:
+
+* The cells that it adds raise the starting utilization in the outline
+  fixed at RTL freeze from 46.00% to 48.67%, and the placement check of CI
+  fails it against the specification's 46% (the clean-clone CI run of
+  commit 1917b3b). The outline cannot grow, since the die area is held to
+  77,788 um2, so the change must cost less area, for example by keeping the
+  fourth header slot's 512 bits in a smaller store.
+* Timing repair in the routed design replaced the input buffer of
+  ``cp_ready[0]`` with a gate that reads the port directly (``remap23536``
+  in the routed netlist), which the electrical check's port-buffer item
+  fails. The port buffers are kept through repair only as cells, not as the
+  only loads of their port nets.
+
+One control mutant of the new logic survives in R13's draw: ``long_q``
+stuck at 1 in the other-place select of ``edit_fetch.sv`` line 364 (19 of
+20 caught, above the bar of 14). The bench needs a case that catches it
+before the trial can land.
+
+5. Standing
 ===========
 
-With attempt 2 in the layout of record, the closing run gives 2.000 at 6,
-2.571 at 9 and 3.000 at 12 copies, each at or above the bound of its order,
-and the goal stays open in ``signoff/pending`` at 2.000. Every other rate of
+With attempt 2 in release 1.0 (layout R12), the release runs give 2.000 at
+6, 2.571 at 9 and 3.000 at 12 copies, each at or above the bound of its
+order, and the goal stays open in ``signoff/pending`` at 2.000. Trial R13
+meets it, and waits on the two faults of section 4. Every other rate of
 the specification is met: 3.000 for groups of six that keep their lanes,
 1.500 for the tunneled workload and a first-copy latency of 10 cycles.

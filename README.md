@@ -40,8 +40,13 @@ of 12 whose queues move between lanes (3.000). Open:
   review R3-2). In the rate models, a center that sorts each lane's rows at
   issue reaches 3.0 at 9 and 12 copies for every order tried, and at 6 only
   with a fourth header slot and for 85% of the orders
-  ([runs/rate_lane_moving.rst](runs/rate_lane_moving.rst)). No such center
-  is designed. The goal stands in `signoff/pending`.
+  ([runs/rate_lane_moving.rst](runs/rate_lane_moving.rst)). Trial R13
+  (branch `row-order`, commit 1917b3b) built such a center and reaches
+  3.000 at 6, 9 and 12 copies. Its sign-off run failed only electrical
+  ([runs/signoff_r13.txt](runs/signoff_r13.txt)), but it is not in main: it
+  raises the starting utilization in the fixed outline to 48.67%, against
+  46%, and its routed design reads `cp_ready[0]` without the port's input
+  buffer. The goal stands in `signoff/pending`.
 - The single bump row: 3.72% on VDD and 3.30% on VSS, over the 2.4% limit,
   so two rows over the outline stay a condition of integration
   ([doc/ir_report.rst](doc/ir_report.rst)).
@@ -108,9 +113,10 @@ release runs:
 | Group table clock mutant | survives, equivalence argued, not proved | caught or proved equivalent |
 | Planned clock trunk | not used, 435 ps spread in its trial | plan only |
 
-Commits after 1983a43 add the rate models (`model/rate`), their study and
-this record, and change no file that the flow or the sign-off command
-reads.
+Commits after 1983a43 add the rate models (`model/rate`), their study, this
+record and the record of trial R13, and change no file that the flow or the
+sign-off command reads. Trial R13's commits are in the history through a
+merge that takes none of their changes.
 
 ## Building and testing
 
