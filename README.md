@@ -114,9 +114,10 @@ release runs:
 | Planned clock trunk | not used, 435 ps spread in its trial | plan only |
 
 Commits after 1983a43 add the rate models (`model/rate`), their study, this
-record and the record of trial R13, and change no file that the flow or the
-sign-off command reads. Trial R13's commits are in the history through a
-merge that takes none of their changes.
+record and the record of trial R13, and change no file that the flow reads.
+Of the sign-off command's inputs, only the reason of the pending row
+changed, to name the trial. Trial R13's commits are in the history through
+a merge that takes none of their changes.
 
 ## Building and testing
 
