@@ -142,8 +142,10 @@ Synthesis gave 99,255 cells and 39,512 flops, against 91,942 and 37,205.
 Of the new flops, 1,536 are the fourth header slots. Layout R13, made by
 ``make signoff RECORD=1`` in a clean checkout of commit 1917b3b, routed with
 0 violations at +37.2 ps of setup and +9.5 ps of hold in the flow's final
-report, and 126,174 cells. Its sign-off run ended in SIGNOFF FAIL with 26 checks passed and one failed,
-electrical (``runs/signoff_r13.txt``). Its main figures are given in the
+report, and 126,174 cells. The target's layout, scan and reset checks and
+its one-row IR case passed, and its sign-off run ended in SIGNOFF FAIL with
+26 checks passed and electrical failed (``runs/signoff_r13.txt``), so the
+target failed. The run's main figures are given in the
 following table beside those of release 1.0.
 
 ==========================================  ==============  ==============
@@ -155,6 +157,7 @@ hold slack at FF                            +10.3 ps        +8.5 ps
 placed cells                                118,268         126,174
 power of the workload at TT                 125.43 mW       126.38 mW
 IR drop, two bump rows                      1.93%           1.71%
+IR drop, single row at y = 25 um, VDD, VSS  3.72%, 3.30%    3.80%, 3.15%
 mutants caught, all and control             96.7%, 100%     96.7%, 95.0%
 lines and branches covered                  99.4%, 98.6%    99.4%, 98.6%
 ==========================================  ==============  ==============
