@@ -11,8 +11,9 @@ headers only. It is one flat block, ``barinas_mre``, in ASAP7 at 1.1 GHz,
 with three copy lanes and 11 SRAM macros. The requirements estimate its size
 at about 50,000 cells. The planned size is that of synthesis at three lanes,
 88,426 cells for the frozen RTL (run R5, commit 907935c), against 88,845 in
-the first synthesis (run R1), and 91,953 for the RTL of commit d5de0ad, with
-its lane fronts of four places (section 11.2). ``runs/synth_count.rst``
+the first synthesis (run R1), 91,953 for the RTL of commit d5de0ad, with
+its lane fronts of four places (section 11.2), and 99,266 for the row order
+of commit 8179346 (section 3.2). ``runs/synth_count.rst``
 breaks the count down by unit and by lane count.
 
 Ports, formats, edits and the outcome of contention are specified in the
@@ -33,10 +34,10 @@ count, the start lane and the queue mask (interface 4.1). The header is then
 read once, staged at the center and written into a free header slot of every
 lane that has a copy of the packet.
 
-The scheduler issues the copies row by row. An edit-bank row holds one copy's
-entry for each lane, so one row issues up to three copies in a cycle, one to
-each lane, and each lane walks its own rows. A copy issues when its queue has a
-credit for each of its beats.
+The scheduler issues up to three copies in a cycle, one to each lane. An
+edit-bank row holds one copy's entry for each lane, and each lane takes its
+own rows of a packet in the order of section 3.2. A copy issues when its queue
+has a credit for each of its beats.
 
 A lane registers the copy's edit entry and, for a tunneled copy, reads the
 outer template from its own tunnel bank. It rotates the header to the copy's
@@ -76,8 +77,8 @@ Module                Function
 ``header_store``      four SRAM wrappers, write and read slots, row allocation
 ``descriptor_store``  256 descriptors in flip-flops, in arrival order
 ``group_table``       group table wrapper and its write port
-``copy_scheduler``    preparation, issuing packets, lane row pointers,
-                      per-queue order, issue
+``copy_scheduler``    preparation, issuing packets, lane row pointers and
+                      row order, per-queue order, issue
 ``credit_counters``   16 per-queue beat credit counters
 ``edit_bank``         one edit bank wrapper for each lane, read by the scheduler
 ``config_writer``     configuration barrier, table writes, source MAC register
@@ -129,6 +130,26 @@ after an issuing place frees. A copy of the next packet may issue to queue
 ``q`` only if ``q`` is not in the head packet's queue mask. The credit and
 order decision is a loop of one cycle and is kept local to the center.
 
+Each lane issues a packet's copies in an order of its own, so that a copy
+whose queue's previous copy leaves late does not hold up the copies behind
+it. The key of a copy is the slot of its queue's last copy, that is, the
+number of copies of that copy's packet issued before it in its lane, and
+then 0 if that copy went to the same lane and 1 if it did not. A lane issues
+a packet's copies by key, ties in row order, and a queue that has had no copy
+since reset has key 0. The scheduler holds the lane and slot of each queue's
+last copy. It also counts each lane's next copy of the head packet as issued,
+because the next packet's order is settled in the cycle in which the head
+packet issues its last copies, and those are then the lanes' next copies.
+
+A packet's rows in a lane are all read into the lane's entry buffer, which
+holds four rows, before the first of them issues. A lane's edit reads serve
+the head packet, then the next packet, then the packet two behind the head.
+Rows issue in row order, each as soon as it is read, in two cases: a lane's
+share of more than four rows, and a packet that starts while every lane is
+idle and no copy is granted or in an issue register. The second case keeps
+a packet into an empty block on the cycles of section 3.1, whatever the size
+of its group.
+
 3.3 Center and lane
 -------------------
 
@@ -142,7 +163,7 @@ Signal                 Dir  Width   Function
 ``slot_wr_en``         in   1       header write into a slot
 ``slot_wr_index``      in   2       slot written
 ``slot_wr_data``       in   512     staged header
-``slot_release``       out  3       one-cycle pulse when a slot's last copy no
+``slot_release``       out  4       one-cycle pulse when a slot's last copy no
                                     longer reads it
 ``iss_ready``          out  1       an issue may be presented in the next cycle
 ``iss_valid``          in   1       issue of one copy
@@ -186,12 +207,15 @@ after hand-overs between lanes (section 6). A lane whose front is full lowers
 ``iss_ready``, and the issue rule of section 3.2 then also holds back a next
 packet that shares the head packet's queues in the other lanes.
 
-A lane has three header slots, for the two issuing packets and one packet
-whose last copies are still in the lane. A copy in the waiting place or a
-spare place has not read its header yet, so its packet still holds its slot
-until the copy that carries ``iss_last`` has passed the rotator. The center
-writes only a free slot, and names it in an issue from the cycle after the
-write.
+A lane has four header slots, for the two issuing packets and up to two
+packets whose last copies are still in the lane. Reading all of a packet's
+rows before its first issue (section 3.2) adds a cycle to the loop from a
+slot's release to the next header's write into it, and with three slots groups
+of six would reach only 2.5 copies a cycle, also when every queue keeps its
+lane. A copy in the waiting place or a spare place has not read its header
+yet, so its packet still holds its slot until the copy that carries
+``iss_last`` has passed the rotator. The center writes only a free slot, and
+names it in an issue from the cycle after the write.
 
 The lane's output register is loaded or held by ``cp_ready`` in the same
 cycle. A registered copy of ``cp_ready`` stalls the rest of the lane behind a
@@ -222,11 +246,23 @@ header every two cycles. A row is freed when its header has been read, so the
 
 The 256 waiting descriptors are held in flip-flops, with one clock gate for
 each entry. Their 16,384 flops are the largest group of cells in the block,
-44% of the 37,205 flops of the synthesized design (synthesis of commit
-d5de0ad). The frozen RTL of run R5 had 36,209 flops. The difference is the
-two spare places of each lane's front, which add 332 flops, two clock gates
-and two 165-bit 2:1 multiplexers to a lane, and 3,516 cells in all (91,942
-against 88,426).
+41% of the 39,512 flops of the synthesized design (synthesis of commit
+8179346). The synthesized sizes of the RTL since the freeze are given in the
+following table.
+
+=================  ======  ======  ==============================================
+RTL commit         Flops   Cells   Change
+=================  ======  ======  ==============================================
+907935c (run R5)   36,209  88,426  frozen RTL
+d5de0ad            37,205  91,942  two spare places in each lane's front
+8179346            39,512  99,255  row order of section 3.2, four header slots
+=================  ======  ======  ==============================================
+
+The spare places add 332 flops, two clock gates and two 165-bit 2:1
+multiplexers to a lane. The row order adds a fourth header slot of 512 flops
+to each lane, a fourth row of 102 bits to each of the two entry buffers of
+each lane, and 159 flops for the ranks of the rows, the last copy of each
+queue and their control.
 
 The kit's SRAM views are typical only. Every figure here that rests on their
 timing is an estimate.
@@ -313,54 +349,64 @@ The rates of the table hold while each queue stays in one lane from packet
 to packet. When the queues of back-to-back packets move between lanes, a
 copy waits for the earlier copy of its queue on the other lane to be handed
 off, and each such hand-over costs one idle cycle (section 6). Take groups of
-``N = 3r`` copies in full rows, one copy to each queue. In each packet a chain
-of copies can walk at most ``r - 1`` rows of one lane and make one
-hand-over, so under these rules every order reaches at least
+``N = 3r`` copies in full rows, one copy to each queue. If each lane took a
+packet's rows in row order, a chain of copies could walk ``r - 1`` rows of
+one lane in each packet and make one hand-over, so every order would reach
+at least
 
 .. code-block:: text
 
    R = 3r / (r + 1)     untunneled
    R = 3r / (2r + 1)    tunneled
 
-copies a cycle, and the reverse order reaches no more. That is 2.000, 2.250
-and 2.400 for 6, 9 and 12 untunneled copies, and 1.000 and 1.200 for 3 and
-6 tunneled copies. No buffering in the lanes and no change of the issue rule
-lifts this bound while each lane takes a packet's rows in row order.
-Lane-moving traffic therefore stays below the requirement of three copies a
-cycle for groups of six or more, and of 1.5 for tunneled groups of three.
-This case is open. In the rate models of ``model/rate``, a center that
-sorts each lane's rows of a packet by the issue slot of each queue's last
-copy reaches 3.0 at 9 and 12 copies for every order tried. At 6 copies it
-needs a fourth header slot a lane, and then reaches 3.0 for 85% of the
-orders of B (``runs/rate_lane_moving.rst``). No such center has been
-designed.
+copies a cycle, and the reverse order no more. That is 2.000, 2.250 and 2.400
+for 6, 9 and 12 untunneled copies, and 1.000 and 1.200 for 3 and 6 tunneled
+copies. The alternate run fails below the untunneled bound. The row order of
+section 3.2 lets a lane issue first the copies whose queues' previous copies
+leave first, which breaks such chains.
 
 The measured rates of two alternating groups A and B over the same queues,
-where copy ``k`` of A goes to queue ``k``, are given in the following table.
-They come from trial runs of the RTL of commit d5de0ad in Verilator, on a
-copy of the testbench whose alternate run takes the order of B for each row.
-Packets 40 to 259 of 300 are measured, as in the alternate run, which itself
-measures the ``(k + 1) mod N`` row.
+where copy ``k`` of A goes to queue ``k``, are given in the following table
+for the RTL before and after the row order. Each cell gives the rates at
+``N`` = 6, 9 and 12. They come from runs in Verilator on a copy of the
+testbench whose run takes the order of B for each row. Packets 40 to 259 of
+300 are measured, as in the alternate run, which itself measures the
+``(k + 1) mod N`` row.
 
-============================================  ======  ======  ======
-Queue of copy ``k`` of B                      N = 6   N = 9   N = 12
-============================================  ======  ======  ======
-``k``, no queue moves                         3.000   3.000   3.000
-next lane in the same row                     3.000   3.000   3.000
-``(k + 1) mod N``                             2.000   2.571   3.000
-staircase order, given below                  2.672   3.000   3.000
-``N - 1 - k``, reverse order                  2.000   2.250   2.400
-bound ``3r / (r + 1)``                        2.000   2.250   2.400
-============================================  ======  ======  ======
+============================  ===================  ===================
+Queue of copy ``k`` of B      RTL of d5de0ad       RTL of 8179346
+============================  ===================  ===================
+``k``, no queue moves         3.000, 3.000, 3.000  3.000, 3.000, 3.000
+next lane in the same row     3.000, 3.000, 3.000  3.000, 3.000, 3.000
+``(k + 1) mod N``             2.000, 2.571, 3.000  3.000, 3.000, 3.000
+staircase order, given below  2.672, 3.000, 3.000  3.000, 3.000, 3.000
+``N - 1 - k``, reverse order  2.000, 2.250, 2.400  3.000, 3.000, 3.000
+============================  ===================  ===================
 
 The staircase order is 0, 3, 4, 1, 2, 5 for six copies, 0, 6, 7, 3, 4, 5, 1,
 2, 8 for nine and 0, 9, 10, 3 to 8, 1, 2, 11 for twelve. It needs one lane to
 run two cycles behind another, which the spare places of section 3.3 allow.
-At six copies the lanes that run behind still hold copies of an older packet
-when the head packet's header is due, so that packet waits for a free header
-slot and the rate stays at 2.672. Tunneled groups of three with B = (1, 2, 0)
-or (2, 1, 0) reach 1.000, and tunneled groups of six with the
-``(k + 1) mod N`` or reverse order reach 1.200, both at the bound.
+In row order at six copies, the lanes that ran behind still held copies of
+an older packet when the head packet's header was due, so that packet waited
+for a free header slot and the rate stayed at 2.672.
+
+Over all 720 orders of B at six copies, each run from reset, 85.0% reach
+3.000 and the lowest rate is 2.568, against 11.4% and 2.000 in row order.
+Each of 300 drawn orders at nine and at twelve copies reaches 3.000, against
+49.3% and 60.3%. In the rate models, a search over the next packet's order
+reaches the remaining orders at six copies only with five header slots and
+places (``runs/rate_lane_moving.rst``). The measured rates agree within
+0.0035 with those of the cycle model ``model/rate/cycle.py`` run with entry
+buffers of four rows, the older place read first and four header slots,
+except for 36 orders at six copies that come out up to 0.0051 lower. In
+these the RTL issues the first packet of the run in row order without
+waiting for its last row (section 3.2), which the model does not.
+
+Tunneled groups of three with B = (1, 2, 0) or (2, 1, 0) stay at 1.000, at
+their bound, because a lane holds one copy of such a group and has no order
+to choose. They remain below the requirement of 1.5 copies a cycle for
+tunneled groups of three. Tunneled groups of six with the
+``(k + 1) mod N`` or reverse order go from 1.200 to 1.500.
 
 6. Ordering
 ===========
@@ -406,7 +452,9 @@ issue and hand-off. A lane holds at most nine copies: four in its front
 (section 3.3), one each in its rotate and finish stages, and three in its
 output register and skid buffer. With the center's issue register of each
 lane, at most 30 copies lie between issue and hand-off in three lanes, well
-below 64.
+below 64. The row order of section 3.2 changes only the order in which a
+lane issues the copies of one packet. Rows waiting in the entry buffers have
+not issued and carry no sequence number, so they do not count.
 
 6.1 Protocol models
 -------------------
@@ -505,17 +553,18 @@ overflow when the bench's queue manager model makes it.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With one copy a lane in each packet, ``lane_pipeline`` has no rows, partial
-rows or start lanes, and a lane never holds more than three copies. Its front
-therefore holds at most one copy, so the spare places and a low ``iss_ready``
-are not reached. An allowance of two credits stays below the ``4 x LANES``
-credits at which a queue takes several copies in one cycle, so that rule and
-the numbering of copies to one queue in lane order are not reached either.
-The queue manager never holds credits back, so credits run short only while
-copies are in the block. The model has no configuration packet and no reset,
-its sequence numbers do not wrap, the rotate and finish stages are folded into
-the issue stage, and a packet takes a free place in any cycle instead of
-passing through the header store and the preparation stage. Edits and all
-data other than the header's packet are left out.
+rows, start lanes or row order (section 3.2), and a lane never holds more than
+three copies. Like the RTL of commit d5de0ad, it has three header slots a
+lane. Its front therefore holds at most one copy, so the spare places and a
+low ``iss_ready`` are not reached. An allowance of two credits stays below the
+``4 x LANES`` credits at which a queue takes several copies in one cycle, so
+that rule and the numbering of copies to one queue in lane order are not
+reached either. The queue manager never holds credits back, so credits run
+short only while copies are in the block. The model has no configuration
+packet and no reset, its sequence numbers do not wrap, the rotate and finish
+stages are folded into the issue stage, and a packet takes a free place in any
+cycle instead of passing through the header store and the preparation stage.
+Edits and all data other than the header's packet are left out.
 
 ``credit_messages`` abstracts the block to credit counters and one copy a lane
 at the port, with an order rule of its own that stands for section 6. The
@@ -654,8 +703,9 @@ macros are clocked ahead of their flops. In run R10 the SRAMs are clocked
 244 to 379 ps after the pin at SS, against a flop mean of 392 ps.
 
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, one for each pipeline
-stage of each lane and one for each descriptor entry. Their test enable is
-``scan_en``, so every gate is open in shift.
+stage of each lane, one for each row of the edit entry buffers and one for
+each descriptor entry. Their test enable is ``scan_en``, so every gate is open
+in shift.
 
 10. Scan
 ========
@@ -740,7 +790,9 @@ changed once since the freeze, at commit d5de0ad, which gives each lane's
 front two spare places (section 3.3) because alternating groups of 12 whose
 queues move between lanes reached only 2.824 copies a cycle on the frozen
 RTL (section 5). Its netlist has 91,953 cells and 37,205 flops, and layout
-R12 implements it in the frozen outline at 49.7% after routing.
+R12 implements it in the frozen outline at 49.7% after routing. It changed
+again at commit 8179346 for the row order of section 3.2, whose netlist of
+99,266 cells and 39,512 flops has not been placed.
 
 11.3 Arrangement
 ----------------

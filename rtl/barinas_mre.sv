@@ -162,7 +162,7 @@ module barinas_mre #(
   logic [LANES-1:0]     slot_wr_en;
   logic [2*LANES-1:0]   slot_wr_index;
   logic [511:0]         slot_wr_data;
-  logic [3*LANES-1:0]   slot_release;
+  logic [4*LANES-1:0]   slot_release;
   logic [LANES-1:0]     iss_ready;
   logic [LANES-1:0]     iss_valid;
   logic [2*LANES-1:0]   iss_slot;
@@ -177,12 +177,14 @@ module barinas_mre #(
   logic                 config_pending;
   logic [511:0]         config_header;
   logic                 config_done;
+  logic [LANES-1:0]     lane_idle;
 
   copy_scheduler #(
     .LANES (LANES)
   ) u_copy_scheduler (
     .clk            (clk),
     .rst            (rst_scheduler_q),
+    .scan_en        (scan_en),
     .write_slot     (write_slot),
     .arrive         (accept),
     .arrive_desc    (accept_desc),
@@ -202,6 +204,7 @@ module barinas_mre #(
     .slot_wr_index  (slot_wr_index),
     .slot_wr_data   (slot_wr_data),
     .slot_release   (slot_release),
+    .lane_idle      (lane_idle),
     .iss_ready      (iss_ready),
     .iss_valid      (iss_valid),
     .iss_slot       (iss_slot),
@@ -222,7 +225,6 @@ module barinas_mre #(
   // Configuration
   // ------------------------------------------------------------------
 
-  logic [LANES-1:0] lane_idle;
   logic             tpl_wr_en;
   logic [5:0]       tpl_wr_addr;
   logic [255:0]     tpl_wr_data;
@@ -285,7 +287,7 @@ module barinas_mre #(
       .slot_wr_en      (slot_wr_en[lane]),
       .slot_wr_index   (slot_wr_index[2 * lane +: 2]),
       .slot_wr_data    (slot_wr_data),
-      .slot_release    (slot_release[3 * lane +: 3]),
+      .slot_release    (slot_release[4 * lane +: 4]),
       .iss_ready       (iss_ready[lane]),
       .iss_valid       (iss_valid[lane]),
       .iss_slot        (iss_slot[2 * lane +: 2]),

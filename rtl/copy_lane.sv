@@ -14,7 +14,7 @@ module copy_lane #(
   input  logic                slot_wr_en,
   input  logic [1:0]          slot_wr_index,
   input  logic [511:0]        slot_wr_data,
-  output logic [2:0]          slot_release,
+  output logic [3:0]          slot_release,
 
   output logic                iss_ready,
   input  logic                iss_valid,
@@ -248,9 +248,9 @@ module copy_lane #(
 
   // -- Control registers --------------------------------------------
 
-  logic [2:0] release_next;
+  logic [3:0] release_next;
 
-  for (genvar s = 0; s < 3; s++) begin : g_release
+  for (genvar s = 0; s < 4; s++) begin : g_release
     assign release_next[s] = rotate_valid && rotate.release_slot && take_finish && rotate.slot == 2'(s);
   end
 
@@ -266,7 +266,7 @@ module copy_lane #(
       run           <= 1'b0;
       iss_ready     <= 1'b0;
       idle          <= 1'b1;
-      slot_release  <= 3'b000;
+      slot_release  <= 4'b0000;
     end else begin
       waiting_valid <= waiting_valid_next;
       spare0_valid  <= spare0_valid_next;

@@ -8,6 +8,7 @@ module copy_scheduler #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
 
   // Arrival order
   input  logic                  write_slot,
@@ -34,7 +35,8 @@ module copy_scheduler #(
   output logic [LANES-1:0]      slot_wr_en,
   output logic [2*LANES-1:0]    slot_wr_index,
   output logic [511:0]          slot_wr_data,
-  input  logic [3*LANES-1:0]    slot_release,
+  input  logic [4*LANES-1:0]    slot_release,
+  input  logic [LANES-1:0]      lane_idle,
 
   // Copy issue
   input  logic [LANES-1:0]      iss_ready,
@@ -258,26 +260,26 @@ module copy_scheduler #(
   logic [1:0]             slot_pick [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_slot
-    logic [2:0] release_now;
-    logic [2:0] free;
-    logic [2:0] busy_q;
+    logic [3:0] release_now;
+    logic [3:0] free;
+    logic [3:0] busy_q;
     logic       write_q;
     logic [1:0] index_q;
 
-    assign release_now = slot_release[3 * lane +: 3];
+    assign release_now = slot_release[4 * lane +: 4];
     assign free        = ~busy_q | release_now;
 
     // A slot freed by this cycle's release pulse is written in the next
     // cycle at the earliest.
     assign slot_write[lane] = oldest_ready & copies_q[oldest][lane] & ~written_q[oldest][lane] & |free;
-    assign slot_pick[lane]  = free[0] ? 2'd0 : (free[1] ? 2'd1 : 2'd2);
+    assign slot_pick[lane]  = free[0] ? 2'd0 : free[1] ? 2'd1 : free[2] ? 2'd2 : 2'd3;
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        busy_q  <= 3'b000;
+        busy_q  <= 4'b0000;
         write_q <= 1'b0;
       end else begin
-        busy_q  <= (busy_q & ~release_now) | ({3{slot_write[lane]}} & (3'b001 << slot_pick[lane]));
+        busy_q  <= (busy_q & ~release_now) | ({4{slot_write[lane]}} & (4'b0001 << slot_pick[lane]));
         write_q <= slot_write[lane];
       end
     end
@@ -304,19 +306,34 @@ module copy_scheduler #(
   logic [LANES-1:0]       next_tunnel;
   logic [ENTRY_BITS-1:0]  head_entry [LANES];
   logic [ENTRY_BITS-1:0]  next_entry [LANES];
+  logic [1:0]             head_slot [LANES];
+  logic [1:0]             next_slot [LANES];
+  logic [47:0]            last_key [LANES];
+  logic                   quiet_q;
+  logic [4*LANES-1:0]     front_queue;
+  logic [2*LANES-1:0]     front_slot;
   logic [LANES-1:0]       head_grant;
   logic [LANES-1:0]       next_grant;
   logic                   advance;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_fetch
-    edit_fetch u_edit_fetch (
+    edit_fetch #(
+      .LANE  (lane),
+      .LANES (LANES)
+    ) u_edit_fetch (
       .clk         (clk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .advance     (advance),
       .land        (group_land_q),
       .land_place  (group_place_q),
       .land_copies (land_copies[lane]),
       .land_row    (land_row[lane]),
+      .last_key    (last_key[lane]),
+      .front_valid (head_present),
+      .front_queue (front_queue),
+      .front_slot  (front_slot),
+      .quiet       (quiet_q),
       .read        (edit_read[lane]),
       .read_row    (edit_row[8 * lane +: 8]),
       .read_data   (edit_data[128 * lane +: 128]),
@@ -325,14 +342,65 @@ module copy_scheduler #(
       .head_hit    (head_hit[lane]),
       .head_tunnel (head_tunnel[lane]),
       .head_entry  (head_entry[lane]),
+      .head_slot   (head_slot[lane]),
       .head_take   (head_grant[lane]),
       .next_valid  (next_present[lane]),
       .next_queue  (next_queue[lane]),
       .next_hit    (next_hit[lane]),
       .next_tunnel (next_tunnel[lane]),
       .next_entry  (next_entry[lane]),
+      .next_slot   (next_slot[lane]),
       .next_take   (next_grant[lane])
     );
+  end
+
+  // ------------------------------------------------------------------
+  // Row order keys
+  // ------------------------------------------------------------------
+
+  // Each queue keeps the lane and the slot of its last copy, the slot
+  // being the number of copies of its packet taken before it in its lane.
+  // A lane issues a packet's rows by the slot of each queue's last copy,
+  // then on its own lane before another, then in row order. The lanes
+  // also see every head front, which they count as taken.
+  logic [15:0] seen_q;
+  logic [1:0]  last_lane_q [16];
+  logic [1:0]  last_slot_q [16];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_front
+    assign front_queue[4 * lane +: 4] = head_queue[lane];
+    assign front_slot[2 * lane +: 2]  = head_slot[lane];
+  end
+
+  for (genvar queue = 0; queue < 16; queue++) begin : g_last
+    // Copies issued in one cycle are numbered in lane order, so the
+    // highest lane holds the last copy.
+    always_ff @(posedge clk) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (head_grant[lane] && head_hit[lane][queue]) begin
+          last_lane_q[queue] <= 2'(lane);
+          last_slot_q[queue] <= head_slot[lane];
+        end
+        if (next_grant[lane] && next_hit[lane][queue]) begin
+          last_lane_q[queue] <= 2'(lane);
+          last_slot_q[queue] <= next_slot[lane];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        seen_q[queue] <= 1'b0;
+      end else begin
+        seen_q[queue] <= seen_q[queue] | touched[queue];
+      end
+    end
+
+    // Queues with no copy yet take the lowest key
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_key
+      assign last_key[lane][3 * queue +: 3] =
+          seen_q[queue] ? {last_slot_q[queue], last_lane_q[queue] != 2'(lane)} : 3'd0;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -636,6 +704,15 @@ module copy_scheduler #(
     assign iss_pointer[40 * lane +: 40] = pointer_q;
     assign iss_length[14 * lane +: 14]  = length_q;
     assign iss_seq[6 * lane +: 6]       = seq_q;
+  end
+
+  // Every lane idle and no copy granted or on its way
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= &lane_idle & ~|issue_valid & ~|grant;
+    end
   end
 
   // ------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // ------------------------------------------------------------------
 // header_slots.sv
-// Three 512-bit header slots of a copy lane
+// Four 512-bit header slots of a copy lane
 // ------------------------------------------------------------------
 
 module header_slots (
@@ -13,7 +13,7 @@ module header_slots (
   output logic [511:0] read_data
 );
 
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
 
   logic [511:0] slot [SLOTS];
 
@@ -35,12 +35,12 @@ module header_slots (
     assign slot[s] = held;
   end
 
-  // Index 3 is never issued
   always_comb begin
     unique case (read_index)
       2'd0:    read_data = slot[0];
       2'd1:    read_data = slot[1];
-      default: read_data = slot[2];
+      2'd2:    read_data = slot[2];
+      default: read_data = slot[3];
     endcase
   end
 

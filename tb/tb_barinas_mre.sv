@@ -426,16 +426,18 @@ module tb_barinas_mre;
 
   // Two groups of n untunneled copies over the same n queues, alternating.
   // Copy k of the second group goes to the queue of copy k + 1 of the
-  // first, so every queue changes lane from one packet to the next.
+  // first, so every queue changes lane from one packet to the next. Sizes
+  // run from 6 to 15, the largest group that has a queue of its own for
+  // every copy (five rows a lane).
   task automatic test_alternate();
-    int  sizes [3];
+    int  sizes [4];
     int  groups [$];
     real rate;
     real lowest;
     ample_credits();
     bring_up();
     gen.write_tables_base(8);
-    sizes = '{6, 9, 12};
+    sizes = '{6, 9, 12, 15};
     foreach (sizes[i]) begin
       logic [127:0] entries_a [$];
       logic [127:0] entries_b [$];
@@ -448,9 +450,10 @@ module tb_barinas_mre;
     end
     tick(100);
 
-    // The run fails below the bound that the hand-over between lanes sets
-    // for queues that move, 3r / (r + 1) for groups of 3r. The 3.0 copies
-    // a cycle of the requirement is held on the lowest figure by sign-off.
+    // The requirement asks three copies a cycle of every group of six or
+    // more, and the run fails below it at any size. The hand-over bound of
+    // lanes that take their rows in row order, 3r / (r + 1) for groups of
+    // 3r, is printed beside each rate for comparison only.
     lowest = 0.0;
     foreach (sizes[i]) begin
       real bound;
@@ -459,9 +462,9 @@ module tb_barinas_mre;
       bound = real'(sizes[i]) / real'(sizes[i] / 3 + 1);
       figure_real($sformatf("alternate_copies_per_cycle_%0d", sizes[i]), rate);
       figure_real($sformatf("bound_alternate_%0d", sizes[i]), bound);
-      if (rate < bound - 0.001)
-        bench_fail($sformatf("alternating groups of %0d reach %0.3f copies a cycle, below the bound of %0.3f",
-                             sizes[i], rate, bound));
+      if (rate < 3.0 - 0.001)
+        bench_fail($sformatf("alternating groups of %0d reach %0.3f copies a cycle, below the required 3.000",
+                             sizes[i], rate));
       if (i == 0 || rate < lowest)
         lowest = rate;
     end
