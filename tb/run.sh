@@ -8,10 +8,11 @@ set -euo pipefail
 
 usage() {
   cat <<'EOF'
-usage: tb/run.sh [--sim] [RUN ...]
+usage: tb/run.sh [--verilator] [RUN ...]
 
 Builds tb_barinas_mre and runs each bench run (all of them when no RUN is
-given), in Verilator or, with --sim, in the four-state simulator. A RUN is a test
+given), in the four-state simulator or, with --verilator, in Verilator, in
+which the sign-off command runs the bench. A RUN is a test
 name such as "reset" or a plusargs entry such as "+test=random +seed=2".
 DESIGN_FILES overrides the design's file list, for example to run a netlist.
 EOF
@@ -20,11 +21,12 @@ EOF
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-simulator=verilator
+simulator=sim
 selected=()
 while [ $# -gt 0 ]; do
   case "$1" in
-    --sim)     simulator=sim ;;
+    --sim)       simulator=sim ;;
+    --verilator) simulator=verilator ;;
     -h|--help) usage; exit 0 ;;
     +*)        selected+=("$1") ;;
     *)         selected+=("+test=$1") ;;
