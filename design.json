@@ -54,6 +54,7 @@
       "+test=latency",
       "+test=sweep",
       "+test=alternate",
+      "+test=order",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backlog",

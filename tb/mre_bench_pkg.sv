@@ -270,6 +270,8 @@ package mre_bench_pkg;
     int        copies_dropped;
     int        beats_done;
     int        tunneled_done;
+    bit        keep_handed;
+    mre_copy   handed [$];
 
     function new();
       tables          = new();
@@ -284,6 +286,7 @@ package mre_bench_pkg;
       copies_dropped  = 0;
       beats_done      = 0;
       tunneled_done   = 0;
+      keep_handed     = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         pending[l]   = new();
         open_copy[l] = null;
@@ -403,6 +406,8 @@ package mre_bench_pkg;
                              copy.name(), oldest, copy.barrier));
 
       copy.first_cycle = cycle;
+      if (keep_handed)
+        handed.push_back(copy);
       if (!packet_first.exists(copy.packet) || packet_first[copy.packet] > cycle)
         packet_first[copy.packet] = cycle;
       if (copy.beats == 2)

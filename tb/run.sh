@@ -44,6 +44,7 @@ runs=(
   "+test=latency"
   "+test=sweep"
   "+test=alternate"
+  "+test=order"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=backlog"

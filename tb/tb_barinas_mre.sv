@@ -472,6 +472,96 @@ module tb_barinas_mre;
   endtask
 
   // ================================================================
+  // Issue order
+  // ================================================================
+
+  // One case for each lane l, with lanes counted mod 3. The first packet
+  // puts queue 1 in row 0 and queue 2 in row 1 of lane l, and a copy to
+  // queue 4 on lane l + 2, which waits there for credits. The second has
+  // no copy on lane l. The third puts queue 2 in row 0 and queue 1 in
+  // row 1 of lane l, so by the keys of its queues lane l must hand off its
+  // copy to queue 1 first.
+  //
+  // Queue 4 is held for ORDER_HOLD cycles, so that the third packet has
+  // read both rows while it is still two behind the head. Lane l + 1 is
+  // stopped with a copy of the first packet, because a packet that starts
+  // in an idle block may issue in row order.
+  localparam int ORDER_HOLD  = 60;
+  localparam int ORDER_QUEUE = 4;
+
+  task automatic test_order();
+    logic [127:0] entries [$];
+    int           sorted;
+    ample_credits();
+    manager.set_capacity(ORDER_QUEUE, 2);
+    bring_up();
+    gen.write_tables_base(8);
+    for (int l = 0; l < LANES; l++) begin
+      entries = '{gen.random_entry(1, 0), gen.random_entry(3, 0),
+                  gen.random_entry(ORDER_QUEUE, 0), gen.random_entry(2, 0)};
+      gen.define_group(3 * l + 1, 30 * l, 4, l, entries);
+      entries = '{gen.random_entry(5, 0), gen.random_entry(6, 0)};
+      gen.define_group(3 * l + 2, 30 * l + 10, 2, (l + 1) % LANES, entries);
+      entries = '{gen.random_entry(2, 0), gen.random_entry(7, 0),
+                  gen.random_entry(8, 0), gen.random_entry(1, 0)};
+      gen.define_group(3 * l + 3, 30 * l + 20, 4, l, entries);
+    end
+    entries = '{gen.random_entry(ORDER_QUEUE, 0)};
+    gen.define_group(10, 100, 1, 0, entries);
+    wait_idle(3000);
+    tick(50);
+
+    sorted = 0;
+    for (int l = 0; l < LANES; l++) begin
+      int    base;
+      int    queues [$];
+      string order;
+
+      // Queue 4 filled, no credit left
+      manager.set_drain(ORDER_QUEUE, 0, 1);
+      gen.send_random_data(10);
+      gen.send_random_data(10);
+      wait_idle(300);
+
+      // Three packets, the head held on queue 4
+      board.handed.delete();
+      board.keep_handed = 1'b1;
+      stall_left[(l + 1) % LANES] = 1000;
+      base = board.packets;
+      for (int p = 1; p <= 3; p++)
+        gen.send_random_data(3 * l + p);
+      tick(ORDER_HOLD);
+      if (cp_valid[(l + 1) % LANES] !== 1'b1)
+        bench_fail($sformatf("no copy held on lane %0d for the order case of lane %0d",
+                             (l + 1) % LANES, l));
+      foreach (board.handed[i])
+        if (board.handed[i].queue == ORDER_QUEUE || board.handed[i].packet == base + 2)
+          bench_fail($sformatf("%s left during the hold of the order case of lane %0d",
+                               board.handed[i].name(), l));
+      manager.set_drain(ORDER_QUEUE, 100, 64);
+      tick(30);
+      stall_left[(l + 1) % LANES] = 0;
+      wait_idle(300);
+      board.keep_handed = 1'b0;
+
+      // Third packet on lane l, queue 1 first
+      order = "";
+      foreach (board.handed[i]) begin
+        if (board.handed[i].packet == base + 2 && board.handed[i].lane == l) begin
+          queues.push_back(board.handed[i].queue);
+          order = {order, $sformatf(" %0d", board.handed[i].queue)};
+        end
+      end
+      if (queues.size() == 2 && queues[0] == 1 && queues[1] == 2)
+        sorted++;
+      else
+        bench_fail($sformatf("lane %0d hands off the third packet's copies to queues%s, expected 1 2 by key",
+                             l, order));
+    end
+    figure_int("key_order_cases", sorted);
+  endtask
+
+  // ================================================================
   // Random traffic
   // ================================================================
 
@@ -927,6 +1017,7 @@ module tb_barinas_mre;
       "latency":    test_latency();
       "sweep":      test_sweep();
       "alternate":  test_alternate();
+      "order":      test_order();
       "random":     test_random();
       "backlog":    test_backlog();
       "config":     test_config();
