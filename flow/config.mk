@@ -65,6 +65,11 @@ export MACRO_PLACE_HALO  = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 
 export SCAN_CHAINS = 32
 
+# Ports are buffered by the hook before global placement, which marks each
+# buffer and port net dont_touch, in place of the flow's own buffering.
+export DONT_BUFFER_PORTS    = 1
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
+
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl

@@ -203,9 +203,13 @@ for {set c 0} {[$block findBTerm "scan_in\[$c\]"] ne "NULL"} {incr c} {
     if {$port_buffer eq "NULL" || ![passes_through [[$port_buffer getInst] getMaster]]} {
       error "scan_out\[$c\] is not driven by a port buffer"
     }
+    # The port buffer is dont_touch against the repairs, so the mark is
+    # lifted for this one reconnection.
     set port_input [single_input [$port_buffer getInst]]
+    [$port_buffer getInst] setDoNotTouch 0
     $port_input disconnect
     $port_input connect [[$light findITerm QN] getNet]
+    [$port_buffer getInst] setDoNotTouch 1
     set chain [concat [lsearch -all -inline -not -exact $chain $light] [list $light]]
     set last  $light
   }
@@ -385,23 +389,8 @@ global_connect
 # Repair and legalize
 # ------------------------------------------------------------------
 
-# Every switching port keeps the buffer that the flow put at it, which
-# repair would otherwise take out where a port path is tight.
-set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "cts_post: $kept port buffers kept through repair"
+# The port buffers and port nets keep the dont_touch marks of placement
+# (port_buffers.tcl), so repair leaves each port its lone buffer.
 
 estimate_parasitics -placement
 repair_timing_helper

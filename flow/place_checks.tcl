@@ -96,6 +96,12 @@ foreach net {VDD VSS} {
 }
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] port_check.tcl]
+
+# ------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------
 
@@ -105,4 +111,4 @@ if {[llength $faults] > 0} {
   }
   error "[llength $faults] placement check(s) failed"
 }
-puts "Place checks: constraints, [llength $macros] macros and both supplies clean"
+puts "Place checks: constraints, [llength $macros] macros, port buffers and both supplies clean"

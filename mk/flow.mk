@@ -39,7 +39,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 FLOORPLAN_INPUTS := $(FLOW_NETLIST) $(FLOW_SDC) tools/tools.mk flow/config.mk \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl
-PLACE_INPUTS     := flow/scan_stitch.tcl flow/netlist.tcl flow/pins.tcl flow/place_checks.tcl
+PLACE_INPUTS     := flow/scan_stitch.tcl flow/netlist.tcl flow/pins.tcl flow/place_checks.tcl \
+	flow/port_buffers.tcl flow/port_check.tcl
 
 $(FLOW_WORK)/floorplan.stamp: $(FLOW_NETLIST) FORCE
 	@echo "$(FLOW_HOME) $(PNR_EXE) $(FLOW_CORES)" | scripts/stamp.sh $@ - $(FLOORPLAN_INPUTS)
@@ -92,8 +93,10 @@ check-place-bad:
 	mkdir -p $(FLOW_WORK)/bad
 	BAD_DIR=$(FLOW_WORK)/bad FLOW_HOME=$(FLOW_HOME) $(OPENROAD) tests/cases/bad_floorplan.tcl
 	if FLOORPLAN_DEF=$(FLOW_WORK)/bad/floorplan.def PLACED_DEF=$(FLOW_WORK)/bad/placed.def \
-	  FLOW_CONFIG=tests/cases/bad_floorplan.mk $(CHECK_PLACE); then \
-	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	  FLOW_CONFIG=tests/cases/bad_floorplan.mk $(CHECK_PLACE) > $(FLOW_WORK)/bad/check.txt; then \
+	  cat $(FLOW_WORK)/bad/check.txt; echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	grep '^FAIL  core size' $(FLOW_WORK)/bad/check.txt || \
+	  { cat $(FLOW_WORK)/bad/check.txt; echo "check_floorplan missed a core of another size"; exit 1; }
 
 # ------------------------------------------------------------------
 # Picture of the placed design
@@ -125,7 +128,7 @@ place-detail: $(FLOW_WORK)/detail.done
 
 CTS_INPUTS   := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trunk.tcl flow/netlist.tcl
 ROUTE_INPUTS := $(PNR_ROUTE_HOOK)
-FINAL_INPUTS := flow/final_pre.tcl
+FINAL_INPUTS := flow/final_pre.tcl flow/port_check.tcl
 
 FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
 FINAL_GDS  := $(FLOW_RESULTS)/6_final.gds

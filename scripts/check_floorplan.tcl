@@ -5,7 +5,6 @@
 
 # Targets
 set target_utilization 46.0
-set utilization_margin 1.0
 set aspect_min         4.5
 set aspect_max         5.5
 set chain_count        32
@@ -124,9 +123,19 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
 set aspect      [expr {$core_width / $core_height}]
 
-result [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
-  "utilization at start" [format "%.2f %%" $utilization] \
-  "$target_utilization +- $utilization_margin %"
+# The outline was frozen with the RTL (commit 907935c), whose netlist
+# started at the target utilization. A later netlist is placed in that
+# outline, so its starting utilization is a result, reported beside the
+# target, and the core must keep the frozen size exactly.
+set frozen [setting $settings FROZEN_CORE_SIZE]
+set grid_um [microns [[[ord::get_db] getTech] getManufacturingGrid]]
+set same_size [expr {[llength $frozen] == 2
+  && [string is double -strict [lindex $frozen 0]] && [string is double -strict [lindex $frozen 1]]
+  && abs($core_width - [lindex $frozen 0]) < $grid_um / 2
+  && abs($core_height - [lindex $frozen 1]) < $grid_um / 2}]
+result $same_size "core size" [format "%.3f x %.3f um" $core_width $core_height] "$frozen um (frozen)"
+puts [format "INFO  %-30s %s" "utilization at start" \
+  [format "%.2f %% (%.1f %% for the netlist at the freeze)" $utilization $target_utilization]]
 result [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
   "core aspect" [format "%.2f (%.1f x %.1f um)" $aspect $core_width $core_height] \
   "$aspect_min to $aspect_max"

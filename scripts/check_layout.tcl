@@ -8,7 +8,6 @@ set core_size         {611.280 122.040}
 set die_size          {615.600 126.360}
 set aspect_min        4.5
 set aspect_max        5.5
-set start_utilization 46.0
 set slvt_limit        32.0
 set port_window       30.0
 
@@ -198,7 +197,7 @@ foreach inst [$block getInsts] {
 
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-result INFO "utilization" [format "%.2f %% (%.2f %% at the start)" $utilization $start_utilization]
+result INFO "utilization" [format "%.2f %% routed" $utilization]
 figure utilization_pct  $utilization
 figure standard_cells   $cell_count
 figure cell_area_um2    $cell_area

@@ -8,3 +8,4 @@ export TARGET_ASPECT      = 1.0
 export SCAN_CHAINS        = 2
 export MAX_ROUTING_LAYER  = M9
 export IO_PLACER_V        = M5 M9
+export FROZEN_CORE_SIZE   = 611.280 122.040
