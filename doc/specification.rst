@@ -11,10 +11,11 @@ headers only. It is one flat block, ``barinas_mre``, in ASAP7 at 1.1 GHz,
 with three copy lanes and 11 SRAM macros. The requirements estimate its size
 at about 50,000 cells. The planned size is that of synthesis at three lanes,
 88,426 cells for the frozen RTL (run R5, commit 907935c), against 88,845 in
-the first synthesis (run R1), 91,953 for the RTL of commit d5de0ad, with
-its lane fronts of four places (section 11.2), and 99,266 for the row order
+the first synthesis (run R1), 91,942 for the RTL of commit d5de0ad, with
+its lane fronts of four places (section 11.2), and 99,255 for the row order
 of commit 8179346 (section 3.2). ``runs/synth_count.rst``
-breaks the count down by unit and by lane count.
+breaks the count down by unit and by lane count, and
+``runs/synth_area_1_1.rst`` gives the area that the row order adds.
 
 Ports, formats, edits and the outcome of contention are specified in the
 Barinas-MRE interface document and are not repeated here. A reference such as
@@ -789,10 +790,11 @@ reports the utilization that the new netlist gives in it. The RTL has
 changed once since the freeze, at commit d5de0ad, which gives each lane's
 front two spare places (section 3.3) because alternating groups of 12 whose
 queues move between lanes reached only 2.824 copies a cycle on the frozen
-RTL (section 5). Its netlist has 91,953 cells and 37,205 flops, and layout
-R12 implements it in the frozen outline at 49.7% after routing. It changed
-again at commit 8179346 for the row order of section 3.2, whose netlist of
-99,266 cells and 39,512 flops has not been placed.
+RTL (section 5). Its netlist has 91,942 cells and 37,205 flops, and layout
+R12 implements it in the frozen outline at 46.68% at the start and 49.7%
+after routing. It changed again at commit 8179346 for the row order of
+section 3.2, whose netlist of 99,255 cells and 39,512 flops starts at
+48.67% in the same outline (layout R14).
 
 11.3 Arrangement
 ----------------

@@ -165,8 +165,8 @@ lines and branches covered                  99.4%, 98.6%    99.4%, 98.6%
 Two faults keep the trial out of main:
 
 * The cells that it adds raise the starting utilization in the outline
-  fixed at RTL freeze from 46.00% to 48.67%, and the placement check of CI
-  fails it against the specification's 46% (the clean-clone CI run of
+  fixed at RTL freeze from 46.68% in R12 to 48.67%, and the placement check
+  of CI fails it against the specification's 46% (the clean-clone CI run of
   commit 1917b3b). The outline cannot grow, since the die area is held to
   77,788 um2, so the change must cost less area, for example by keeping the
   fourth header slot's 512 bits in a smaller store.
