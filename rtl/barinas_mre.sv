@@ -178,6 +178,7 @@ module barinas_mre #(
   logic [511:0]         config_header;
   logic                 config_done;
   logic [LANES-1:0]     lane_idle;
+  logic [16*LANES-1:0]  lane_done;
 
   copy_scheduler #(
     .LANES (LANES)
@@ -205,6 +206,7 @@ module barinas_mre #(
     .slot_wr_data   (slot_wr_data),
     .slot_release   (slot_release),
     .lane_idle      (lane_idle),
+    .lane_done      (lane_done),
     .iss_ready      (iss_ready),
     .iss_valid      (iss_valid),
     .iss_slot       (iss_slot),
@@ -273,9 +275,8 @@ module barinas_mre #(
   // ------------------------------------------------------------------
 
   // Every lane sees the registered last-beat pulses of all lanes and
-  // counts those of the others in its own emit counters.
-  logic [16*LANES-1:0] lane_done;
-
+  // counts those of the others in its own emit counters. The scheduler
+  // counts them all against its issues.
   for (genvar lane = 0; lane < LANES; lane++) begin : u_lane
     copy_lane #(
       .LANE  (lane),

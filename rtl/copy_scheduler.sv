@@ -38,6 +38,9 @@ module copy_scheduler #(
   input  logic [4*LANES-1:0]    slot_release,
   input  logic [LANES-1:0]      lane_idle,
 
+  // Last-beat hand-offs of the lanes, one bit a queue
+  input  logic [16*LANES-1:0]   lane_done,
+
   // Copy issue
   input  logic [LANES-1:0]      iss_ready,
   output logic [LANES-1:0]      iss_valid,
@@ -309,7 +312,7 @@ module copy_scheduler #(
   logic [1:0]             head_slot [LANES];
   logic [1:0]             next_slot [LANES];
   logic [47:0]            last_key [LANES];
-  logic                   quiet_q;
+  logic [3:0]             free_q;
   logic [4*LANES-1:0]     front_queue;
   logic [2*LANES-1:0]     front_slot;
   logic [LANES-1:0]       head_grant;
@@ -333,7 +336,7 @@ module copy_scheduler #(
       .front_valid (head_present),
       .front_queue (front_queue),
       .front_slot  (front_slot),
-      .quiet       (quiet_q),
+      .free        (free_q),
       .read        (edit_read[lane]),
       .read_row    (edit_row[8 * lane +: 8]),
       .read_data   (edit_data[128 * lane +: 128]),
@@ -576,6 +579,7 @@ module copy_scheduler #(
   logic [LANES-1:0] issue_valid;
   logic [3:0]       issue_queue [LANES];
   logic [LANES-1:0] issue_tunnel;
+  logic [15:0]      busy;
 
   for (genvar queue = 0; queue < 16; queue++) begin : g_queue
     logic [3:0] beats;
@@ -624,6 +628,46 @@ module copy_scheduler #(
     end
 
     assign take[4 * queue +: 4] = beats;
+
+    // Copies in the lanes, from issue to the hand-off of the last beat
+    logic [2:0] handed;
+    logic [5:0] in_lanes_q;
+
+    always_comb begin
+      handed = 3'd0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        handed = handed + 3'(lane_done[16 * lane + queue]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        in_lanes_q <= 6'd0;
+      end else begin
+        in_lanes_q <= in_lanes_q + 6'(counted_q) - 6'(handed);
+      end
+    end
+
+    // A copy granted in this cycle counts at once
+    assign busy[queue] = (in_lanes_q != 6'd0) | (counted_q != 3'd0) | touched[queue];
+
+`ifndef SYNTHESIS
+    logic drained;
+
+    assign drained = &lane_idle & ~|issue_valid;
+
+    // rst is unknown until the synchronizer has sampled rst_n, so the
+    // checks wait for a known low.
+    in_lanes_under: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        7'(in_lanes_q) + 7'(counted_q) >= 7'(handed))
+      else $error("copy scheduler: more hand-offs than copies in the lanes for queue %0d", queue);
+    in_lanes_over: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        7'(in_lanes_q) + 7'(counted_q) - 7'(handed) < 7'd64)
+      else $error("copy scheduler: copies in the lanes overflow for queue %0d", queue);
+    in_lanes_drain: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        drained |-> in_lanes_q == 6'd0)
+      else $error("copy scheduler: %0d copies left for queue %0d in idle lanes", in_lanes_q, queue);
+`endif
   end
 
   // Queues granted a copy this cycle, found without the beat count
@@ -706,14 +750,6 @@ module copy_scheduler #(
     assign iss_seq[6 * lane +: 6]       = seq_q;
   end
 
-  // Every lane idle and no copy granted or on its way
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      quiet_q <= 1'b0;
-    end else begin
-      quiet_q <= &lane_idle & ~|issue_valid & ~|grant;
-    end
-  end
 
   // ------------------------------------------------------------------
   // Head packet done
@@ -849,6 +885,44 @@ module copy_scheduler #(
     for (int lane = 0; lane < LANES; lane++) begin
       if (slot_write[lane]) begin
         place_slot_q[oldest][lane] <= slot_pick[lane];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Row order
+  // ------------------------------------------------------------------
+
+  // A packet none of whose queues has a copy in the lanes or in an
+  // earlier packet waits for no earlier copy, so it may issue in row
+  // order. The flag of a place is held from the packet's first grant in
+  // any lane, so every lane of the packet goes the same way. Until its
+  // group row lands the place has no rows to read, and the flag follows
+  // the new mask by the cycle in which the first row lands.
+  logic [3:0]  packet_held;
+  logic [15:0] earlier_mask [4];
+
+  assign packet_held = used_q & grouped_q & ~config_q;
+
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      earlier_mask[place] = '0;
+      for (int other = 0; other < 4; other++) begin
+        if (packet_held[other] && 2'(other - head_q) < 2'(place - head_q)) begin
+          earlier_mask[place] = earlier_mask[place] | mask_q[other];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_q <= 4'd0;
+    end else begin
+      for (int place = 0; place < 4; place++) begin
+        if (!started_next[place]) begin
+          free_q[place] <= ~|(mask_q[place] & (busy | earlier_mask[place]));
+        end
       end
     end
   end

@@ -27,8 +27,8 @@ module edit_fetch #(
   input  logic [4*LANES-1:0]             front_queue,
   input  logic [2*LANES-1:0]             front_slot,
 
-  // No copy in any lane or on its way to one
-  input  logic                           quiet,
+  // Places whose packet may issue in row order
+  input  logic [3:0]                     free,
 
   // Edit bank
   output logic                           read,
@@ -73,6 +73,7 @@ module edit_fetch #(
   logic [2:0]            booked [2];
   logic [1:0]            take;
   logic [1:0]            taken_next [2];
+  logic [1:0]            slot_next [2];
   logic [1:0]            to_rows;
   logic [ENTRY_BITS-1:0] front_entry [2];
 
@@ -252,6 +253,7 @@ module edit_fetch #(
     logic [DEPTH-1:0]      front_q;
     logic                  rows_q;
     logic [1:0]            taken_q;
+    logic                  beyond_q;
     logic [2:0]            booked_q;
     logic [DEPTH-1:0]      write_pick;
     logic [DEPTH-1:0]      landing_q;
@@ -365,12 +367,12 @@ module edit_fetch #(
     assign own_complete   = left_q[own_place] == 6'd0;
     assign other_complete = left_q[other_place] == 6'd0;
 
-    // In an empty block no copy waits for an earlier one, so a packet
-    // that has not started may go in row order without waiting for its
-    // last row, which keeps the first-copy latency of groups of up to
-    // twelve copies. rows_q tells how the front was chosen.
-    assign own_rows   = own_long | (quiet & ~started);
-    assign other_rows = other_long | quiet;
+    // A free packet waits for no earlier copy, so one that has not
+    // started here may go in row order without waiting for its last row,
+    // which keeps the first-copy latency of groups of up to twelve
+    // copies. rows_q tells how the front was chosen.
+    assign own_rows   = own_long | (free[own_place] & ~started);
+    assign other_rows = other_long | free[other_place];
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_front
       logic kept_row;
@@ -429,12 +431,14 @@ module edit_fetch #(
         front_q  <= '0;
         rows_q   <= 1'b0;
         taken_q  <= 2'd0;
+        beyond_q <= 1'b0;
         booked_q <= 3'd0;
       end else begin
         valid_q  <= present & ~({DEPTH{take[buffer]}} & front_q);
         front_q  <= moving ? moved : stay;
         rows_q   <= moving ? other_rows : (take[buffer] ? (own_long | rows_q) : own_rows);
         taken_q  <= taken_next[buffer];
+        beyond_q <= ~moving & (beyond_q | (take[buffer] & taken_q == 2'd3));
         booked_q <= booked_q + 3'(start) - 3'(take[buffer]);
       end
     end
@@ -460,6 +464,10 @@ module edit_fetch #(
 
     assign booked[buffer]     = booked_q;
     assign taken_next[buffer] = moving ? 2'd0 : taken_q + 2'(take[buffer]);
+
+    // taken_q wraps with the row index of a long share, while the key
+    // slot stops at 3
+    assign slot_next[buffer] = (~moving & (beyond_q | taken_q == 2'd3)) ? 2'd3 : taken_next[buffer];
 
 `ifndef SYNTHESIS
     // rst is unknown until the synchronizer has sampled rst_n, so the
@@ -518,8 +526,8 @@ module edit_fetch #(
     end else begin
       head_valid_q <= head_valid_after;
       next_valid_q <= next_valid_after;
-      head_slot_q  <= advance ? taken_next[next_buffer] : taken_next[head_buffer];
-      next_slot_q  <= advance ? taken_next[head_buffer] : taken_next[next_buffer];
+      head_slot_q  <= advance ? slot_next[next_buffer] : slot_next[head_buffer];
+      next_slot_q  <= advance ? slot_next[head_buffer] : slot_next[next_buffer];
     end
   end
 
