@@ -366,43 +366,47 @@ module copy_scheduler #(
   // A lane issues a packet's rows by the slot of each queue's last copy,
   // then on its own lane before another, then in row order. The lanes
   // also see every head front, which they count as taken.
-  logic [15:0] seen_q;
-  logic [1:0]  last_lane_q [16];
-  logic [1:0]  last_slot_q [16];
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_front
     assign front_queue[4 * lane +: 4] = head_queue[lane];
     assign front_slot[2 * lane +: 2]  = head_slot[lane];
   end
 
+  // Each lane's keys are registers of their own, so that the sort starts
+  // at a flop next to it instead of behind a select of the last lane and
+  // a reset flag. A queue with no copy since reset has key 0.
   for (genvar queue = 0; queue < 16; queue++) begin : g_last
+    logic [1:0] copy_lane;
+    logic [1:0] copy_slot;
+
     // Copies issued in one cycle are numbered in lane order, so the
     // highest lane holds the last copy.
-    always_ff @(posedge clk) begin
+    always_comb begin
+      copy_lane = 2'd0;
+      copy_slot = 2'd0;
       for (int lane = 0; lane < LANES; lane++) begin
         if (head_grant[lane] && head_hit[lane][queue]) begin
-          last_lane_q[queue] <= 2'(lane);
-          last_slot_q[queue] <= head_slot[lane];
+          copy_lane = 2'(lane);
+          copy_slot = head_slot[lane];
         end
         if (next_grant[lane] && next_hit[lane][queue]) begin
-          last_lane_q[queue] <= 2'(lane);
-          last_slot_q[queue] <= next_slot[lane];
+          copy_lane = 2'(lane);
+          copy_slot = next_slot[lane];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        seen_q[queue] <= 1'b0;
-      end else begin
-        seen_q[queue] <= seen_q[queue] | touched[queue];
-      end
-    end
-
-    // Queues with no copy yet take the lowest key
     for (genvar lane = 0; lane < LANES; lane++) begin : g_key
-      assign last_key[lane][3 * queue +: 3] =
-          seen_q[queue] ? {last_slot_q[queue], last_lane_q[queue] != 2'(lane)} : 3'd0;
+      logic [2:0] key_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          key_q <= 3'd0;
+        end else if (touched[queue]) begin
+          key_q <= {copy_slot, copy_lane != 2'(lane)};
+        end
+      end
+
+      assign last_key[lane][3 * queue +: 3] = key_q;
     end
   end
 
