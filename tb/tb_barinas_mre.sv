@@ -100,17 +100,20 @@ module tb_barinas_mre;
   int      handoffs      [LANES];
 
   int      first_valid_cycle  = -1;
+  int      lane_first_valid   [LANES];
+  logic [QUEUES-1:0] watched_queues = '1;
   bit      in_reset_seen      = 1'b0;
   int      resets_seen        = 0;
   int      reset_accepts      = 0;
 
   initial begin
     for (int l = 0; l < LANES; l++) begin
-      ready_percent[l] = 100;
-      drop_percent[l]  = 0;
-      stall_left[l]    = 0;
-      ready_last[l]    = 1'b1;
-      handoffs[l]      = 0;
+      ready_percent[l]    = 100;
+      drop_percent[l]     = 0;
+      stall_left[l]       = 0;
+      ready_last[l]       = 1'b1;
+      handoffs[l]         = 0;
+      lane_first_valid[l] = -1;
     end
   end
 
@@ -141,8 +144,12 @@ module tb_barinas_mre;
         beat_t      data;
         desc = cp_desc[68 * l +: 68];
         data = cp_data[512 * l +: 512];
-        if (cp_valid[l] === 1'b1 && desc[2] === 1'b1 && first_valid_cycle < 0)
-          first_valid_cycle = bench_cycle;
+        if (cp_valid[l] === 1'b1 && desc[2] === 1'b1 && watched_queues[desc[13:10]] === 1'b1) begin
+          if (first_valid_cycle < 0)
+            first_valid_cycle = bench_cycle;
+          if (lane_first_valid[l] < 0)
+            lane_first_valid[l] = bench_cycle;
+        end
         if (cp_valid[l] === 1'b1 && cp_ready[l]) begin
           handoffs[l]++;
           if ($isunknown(desc)) begin
@@ -366,9 +373,14 @@ module tb_barinas_mre;
     figure_real("untunneled_copies_per_cycle", rate);
   endtask
 
+  localparam int FIRST_COPY_LIMIT = 12;
+  localparam int LAST_GAP         = 5;
+  localparam int HELD_QUEUE       = 12;
+
   task automatic test_latency();
-    int groups [$];
-    int worst;
+    logic [127:0] entries [$];
+    int           groups  [$];
+    int           worst;
     ample_credits();
     bring_up();
     gen.write_tables_base(8);
@@ -397,6 +409,124 @@ module tb_barinas_mre;
       tick(20);
     end
     figure_int("first_copy_latency_cycles", worst);
+
+    // Groups for the cases below, defined after the single packets so that
+    // those draw the same stimulus as before
+    entries = '{gen.random_entry(HELD_QUEUE, 0)};
+    gen.define_group(75, 50, 1, 0, entries);
+    for (int lane = 0; lane < LANES; lane++) begin
+      entries.delete();
+      for (int k = 0; k < 3; k++)
+        entries.push_back(gen.random_entry(13 + k, 0));
+      gen.define_group(76 + lane, 60 + 5 * lane, 3, lane, entries);
+      entries.delete();
+      for (int k = 0; k < 12; k++)
+        entries.push_back(gen.random_entry(k, 0));
+      gen.define_group(79 + lane, 80 + 10 * lane, 12, lane, entries);
+      entries.delete();
+      for (int k = 0; k < 12; k++)
+        entries.push_back(gen.random_entry(k == lane ? HELD_QUEUE : k, 0));
+      gen.define_group(82 + lane, 120 + 10 * lane, 12, 0, entries);
+    end
+    wait_idle(3000);
+    tick(50);
+
+    latency_behind_packet();
+    latency_held_queue();
+  endtask
+
+  // A group of three to queues 13 to 15, one copy a lane, then a group of
+  // twelve to queues 0 to 11 with the same start lane. The second header is
+  // offered 0 to LAST_GAP cycles after the first handshake. The packets
+  // share no queue and every lane is ready, so the bound applies.
+  task automatic latency_behind_packet();
+    int worst;
+    int over;
+    worst          = 0;
+    over           = 0;
+    watched_queues = 16'h0fff;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int gap = 0; gap <= LAST_GAP; gap++) begin
+        int base;
+        int latency;
+        base              = board.packets;
+        first_valid_cycle = -1;
+        gen.send_random_data(76 + lane);
+        wait_accepted(base + 1, 50);
+        tick(gap);
+        gen.send_random_data(79 + lane);
+        wait_accepted(base + 2, 50);
+        wait_idle(300);
+        if (first_valid_cycle < 0) begin
+          bench_fail($sformatf("packet %0d shows no first beat", base + 1));
+          continue;
+        end
+        latency = first_valid_cycle - board.packet_accept[base + 1];
+        $display("bench: start lane %0d, gap %0d, handshakes %0d cycles apart: first copy after %0d cycles",
+                 lane, gap, board.packet_accept[base + 1] - board.packet_accept[base], latency);
+        if (latency > worst)
+          worst = latency;
+        if (latency > FIRST_COPY_LIMIT)
+          over++;
+        tick(20);
+      end
+    end
+    watched_queues = '1;
+    figure_int("loaded_first_copy_latency_cycles", worst);
+    if (over > 0)
+      bench_fail($sformatf("%0d of %0d packets behind a three-copy packet show their first copy after more than %0d cycles, the latest after %0d",
+                           over, LANES * (LAST_GAP + 1), FIRST_COPY_LIMIT, worst));
+  endtask
+
+  // Into an empty block, a group of twelve whose row-0 copy on one lane
+  // goes to a queue with no credit. That lane waits, but the other two
+  // must show their first beats within the bound. The queue's capacity
+  // of two takes effect at a reset of the block.
+  task automatic latency_held_queue();
+    int worst;
+    worst = 0;
+    manager.set_capacity(HELD_QUEUE, 2);
+    reset_block(10);
+    for (int held = 0; held < LANES; held++) begin
+      int    base;
+      string shown;
+
+      // Queue 12 full, no credit left
+      manager.set_drain(HELD_QUEUE, 0, 1);
+      gen.send_random_data(75);
+      gen.send_random_data(75);
+      wait_idle(300);
+      tick(20);
+
+      base = board.packets;
+      for (int l = 0; l < LANES; l++)
+        lane_first_valid[l] = -1;
+      gen.send_random_data(82 + held);
+      wait_accepted(base + 1, 50);
+      tick(3 * FIRST_COPY_LIMIT);
+      shown = "";
+      for (int l = 0; l < LANES; l++) begin
+        int latency;
+        latency = lane_first_valid[l] < 0 ? -1 : lane_first_valid[l] - board.packet_accept[base];
+        shown   = {shown, $sformatf(" %0d", latency)};
+        if (l == held)
+          continue;
+        if (latency < 0)
+          bench_fail($sformatf("lane %0d shows no first copy within %0d cycles while queue %0d on lane %0d has no credit",
+                               l, 3 * FIRST_COPY_LIMIT, HELD_QUEUE, held));
+        else if (latency > FIRST_COPY_LIMIT)
+          bench_fail($sformatf("lane %0d shows its first copy after %0d cycles while queue %0d on lane %0d has no credit",
+                               l, latency, HELD_QUEUE, held));
+        if (latency > worst)
+          worst = latency;
+      end
+      $display("bench: queue %0d held on lane %0d: first copy of each lane after%s cycles",
+               HELD_QUEUE, held, shown);
+
+      manager.set_drain(HELD_QUEUE, 100, 64);
+      wait_idle(300);
+    end
+    figure_int("held_first_copy_latency_cycles", worst);
   endtask
 
   task automatic test_sweep();
