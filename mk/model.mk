@@ -60,7 +60,7 @@ model:
 
 # Each fault is a sed expression on one model and the text that the
 # model's error must hold
-FAULTS := hold issue done restart held
+FAULTS := hold issue done sort last restart held
 
 FAULT_MODEL_hold    := lane_pipeline
 FAULT_hold          := s/return beat.seq = count\[lane\]\[beat.queue\]/return true; --/
@@ -73,6 +73,14 @@ EXPECT_issue        := order: copy leaves before a copy of an earlier packet
 FAULT_MODEL_done    := lane_pipeline
 FAULT_done          := s/if other != lane & done_valid\[other\]/if false \& done_valid[other]/
 EXPECT_done         := deadlock
+
+FAULT_MODEL_sort    := lane_pipeline
+FAULT_sort          := s/return first_key < second_key | (first_key = second_key & first < second);/return first < second;/
+EXPECT_sort         := sort: copy taken ahead of a row with a lower key
+
+FAULT_MODEL_last    := lane_pipeline
+FAULT_last          := s/copy.final := place.taken\[lane\] + 1 = share/copy.final := row + 1 = share/
+EXPECT_last         := ownership: copy reads a free header slot
 
 FAULT_MODEL_restart := credit_messages
 FAULT_restart       := s/owed\[queue\] := ALLOWANCE - stored\[queue\];/owed[queue] := ALLOWANCE;/

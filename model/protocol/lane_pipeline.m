@@ -6,20 +6,26 @@
 const
   LANES:     2;
   QUEUES:    2;
-  PACKETS:   3;
+  PACKETS:   2;
+  ROWS:      2;
   ALLOWANCE: 2;
-  SLOTS:     3;
+  SLOTS:     4;
   FRONT:     4;
   SKID:      2;
-  COPIES:    PACKETS * LANES;
-  ENTRIES:   1 + 2 * QUEUES;
-  PICKS:     ENTRIES * ENTRIES;
+  COPIES:    PACKETS * LANES * ROWS;
+  ENTRIES:   2 * QUEUES;
+  SHARES:    1 + ENTRIES + QUEUES * QUEUES;
+  PICKS:     SHARES * SHARES;
+  KEYS:      2 * ROWS;
 
 type
   lane_t:    0..LANES - 1;
   queue_t:   0..QUEUES - 1;
   packet_t:  0..PACKETS - 1;
   arrived_t: 0..PACKETS;
+  row_t:     0..ROWS - 1;
+  rows_t:    0..ROWS;
+  key_t:     0..KEYS - 1;
   beats_t:   1..2;
   index_t:   0..1;
   seq_t:     0..COPIES;
@@ -38,14 +44,17 @@ type
 
   copy_t: record
     packet: packet_t;
+    row:    row_t;
     queue:  queue_t;
     beats:  beats_t;
     seq:    seq_t;
     slot:   slot_t;
+    final:  boolean;
   end;
 
   beat_t: record
     packet: packet_t;
+    row:    row_t;
     queue:  queue_t;
     seq:    seq_t;
     first:  boolean;
@@ -53,24 +62,37 @@ type
     header: packet_t;
   end;
 
+  ranks_t: array [row_t] of row_t;
+  keys_t:  array [row_t] of key_t;
+
+  -- Rows of a lane are read into its entry buffer one a cycle and land
+  -- in the next. The order is held from the first take, and key is the
+  -- sort key that each row had then.
   place_t: record
     valid:   boolean;
     packet:  packet_t;
-    issued:  array [lane_t] of boolean;
+    taken:   array [lane_t] of rows_t;
+    read:    array [lane_t] of rows_t;
+    landed:  array [lane_t] of rows_t;
+    shown:   array [lane_t] of boolean;
+    rank:    array [lane_t] of ranks_t;
+    key:     array [lane_t] of keys_t;
     written: array [lane_t] of boolean;
     slot:    array [lane_t] of slot_t;
   end;
 
 var
   -- ================================================================
-  -- Packets, one copy a lane at most
+  -- Packets, up to two rows a lane
   -- ================================================================
 
   arrived:     arrived_t;
-  entry:       array [packet_t] of array [lane_t] of entry_t;
-  status:      array [packet_t] of array [lane_t] of status_t;
-  unfinished:  array [packet_t] of array [queue_t] of 0..LANES;
+  share:       array [packet_t] of array [lane_t] of rows_t;
+  entry:       array [packet_t] of array [lane_t] of array [row_t] of entry_t;
+  status:      array [packet_t] of array [lane_t] of array [row_t] of status_t;
+  unfinished:  array [packet_t] of array [queue_t] of 0..LANES * ROWS;
   in_block:    array [queue_t] of 0..ALLOWANCE;
+  left_count:  array [queue_t] of seq_t;
 
   -- ================================================================
   -- Scheduler
@@ -79,6 +101,9 @@ var
   head:        place_t;
   next:        place_t;
   issue_count: array [queue_t] of seq_t;
+  seen:        array [queue_t] of boolean;
+  last_lane:   array [queue_t] of lane_t;
+  last_slot:   array [queue_t] of row_t;
   iss_ready:   array [lane_t] of boolean;
   blocked:     array [lane_t] of boolean;
   iss_valid:   array [lane_t] of boolean;
@@ -118,18 +143,39 @@ var
 -- Helpers
 -- ==================================================================
 
--- An entry code is 0 for no copy, else queue and beats. Queues are
--- alike, so the first packet's first copy goes to queue 0.
+-- A lane's share code is 0 for no row, else one row to a queue with its
+-- beats, or two rows of one beat each. Queues are alike, so the first
+-- packet's first row goes to queue 0.
+function share_rows(code: 0..SHARES - 1): rows_t;
+begin
+  if code = 0 then
+    return 0;
+  elsif code <= ENTRIES then
+    return 1;
+  end;
+  return 2;
+end;
+
+function share_entry(code: 0..SHARES - 1; row: row_t): 0..ENTRIES - 1;
+begin
+  if code <= ENTRIES then
+    return code - 1;
+  elsif row = 0 then
+    return (code - 1 - ENTRIES) % QUEUES;
+  end;
+  return (code - 1 - ENTRIES) / QUEUES;
+end;
+
 function group_code(pick: 0..PICKS - 1): boolean;
 var
   code:  0..PICKS - 1;
 begin
   code := pick;
   for lane: lane_t do
-    if code % ENTRIES != 0 then
-      return arrived > 0 | (code % ENTRIES - 1) % QUEUES = 0;
+    if code % SHARES != 0 then
+      return arrived > 0 | share_entry(code % SHARES, 0) % QUEUES = 0;
     end;
-    code := code / ENTRIES;
+    code := code / SHARES;
   end;
   return false;
 end;
@@ -137,18 +183,88 @@ end;
 function in_mask(packet: packet_t; queue: queue_t): boolean;
 begin
   return exists lane: lane_t do
-    status[packet][lane] != NONE & entry[packet][lane].queue = queue
+    exists row: row_t do
+      row < share[packet][lane] & entry[packet][lane][row].queue = queue
+    end
   end;
 end;
 
 function to_issue(var place: place_t; lane: lane_t): boolean;
 begin
-  return place.valid & !place.issued[lane] & status[place.packet][lane] != NONE;
+  return place.valid & place.taken[lane] < share[place.packet][lane];
 end;
 
 function remaining(var place: place_t): boolean;
 begin
   return exists lane: lane_t do to_issue(place, lane) end;
+end;
+
+-- The row whose rank is the count of rows taken
+function front_row(var place: place_t; lane: lane_t): row_t;
+begin
+  for row: row_t do
+    if row < share[place.packet][lane] & place.rank[lane][row] = place.taken[lane] then
+      return row;
+    end;
+  end;
+  error "sort: no row of the next rank";
+end;
+
+-- The key of a queue is the slot of its last copy, doubled, plus one if
+-- that copy is on another lane. A lane's next copy of the head packet
+-- counts as taken.
+function key_of(queue: queue_t; lane: lane_t): key_t;
+var
+  key: key_t;
+begin
+  key := 0;
+  if seen[queue] then
+    key := 2 * last_slot[queue] + (last_lane[queue] != lane ? 1 : 0);
+  end;
+  for other: lane_t do
+    if to_issue(head, other) & head.shown[other] then
+      if entry[head.packet][other][front_row(head, other)].queue = queue then
+        key := 2 * head.taken[other] + (other != lane ? 1 : 0);
+      end;
+    end;
+  end;
+  return key;
+end;
+
+function ahead(first_key: key_t; first: row_t; second_key: key_t; second: row_t): boolean;
+begin
+  return first_key < second_key | (first_key = second_key & first < second);
+end;
+
+-- Order of a lane's rows once all have landed, from the keys as they
+-- stand at the start of the cycle
+procedure settle(var place: place_t; lane: lane_t; var shown: boolean;
+                 var rank: ranks_t; var key: keys_t);
+var
+  count: rows_t;
+begin
+  undefine rank;
+  undefine key;
+  shown := place.valid & place.landed[lane] = share[place.packet][lane];
+  if shown then
+    for row: row_t do
+      if row < share[place.packet][lane] then
+        key[row] := key_of(entry[place.packet][lane][row].queue, lane);
+      end;
+    end;
+    for row: row_t do
+      if row < share[place.packet][lane] then
+        count := 0;
+        for other: row_t do
+          if other < share[place.packet][lane] & other != row
+             & ahead(key[other], other, key[row], row) then
+            count := count + 1;
+          end;
+        end;
+        rank[row] := count;
+      end;
+    end;
+  end;
 end;
 
 -- A first beat may be shown once its sequence number is its queue's emit
@@ -169,7 +285,9 @@ begin
   return arrived = PACKETS
     & forall packet: packet_t do
         forall lane: lane_t do
-          status[packet][lane] = NONE | status[packet][lane] = DONE
+          forall row: row_t do
+            status[packet][lane][row] = NONE | status[packet][lane][row] = DONE
+          end
         end
       end;
 end;
@@ -187,19 +305,24 @@ end;
 procedure hand_off(lane: lane_t; var beat: beat_t);
 begin
   assert beat.header = beat.packet "data: beat carries another packet's header";
-  alias state: status[beat.packet][lane] do
+  alias state: status[beat.packet][lane][beat.row] do
     if beat.first then
       assert state = ISSUED "ownership: first beat of a copy not waiting on this lane";
       for other: lane_t do
         for packet: packet_t do
-          assert status[packet][other] != OPEN | entry[packet][other].queue != beat.queue
-            "order: first beat inside another copy to its queue";
+          for row: row_t do
+            assert status[packet][other][row] != OPEN
+                   | entry[packet][other][row].queue != beat.queue
+              "order: first beat inside another copy to its queue";
+          end;
         end;
       end;
       for packet: packet_t do
         assert packet >= beat.packet | unfinished[packet][beat.queue] = 0
           "order: copy leaves before a copy of an earlier packet to its queue";
       end;
+      assert beat.seq = left_count[beat.queue] "order: copy of a queue leaves out of sequence";
+      left_count[beat.queue] := left_count[beat.queue] + 1;
       state := beat.last ? DONE : OPEN;
     else
       assert state = OPEN "ownership: second beat without its first";
@@ -213,6 +336,39 @@ begin
 end;
 
 -- ==================================================================
+-- Issue of a lane's front row
+-- ==================================================================
+
+procedure take_copy(var place: place_t; lane: lane_t; row: row_t; var copy: copy_t);
+begin
+  alias item: entry[place.packet][lane][row] do
+    assert place.landed[lane] = share[place.packet][lane]
+      "sort: copy taken before its lane's rows are in the entry buffer";
+    for other: row_t do
+      if other != row & other < share[place.packet][lane]
+         & status[place.packet][lane][other] = PLANNED then
+        assert place.key[lane][row] < place.key[lane][other]
+               | (place.key[lane][row] = place.key[lane][other] & row < other)
+          "sort: copy taken ahead of a row with a lower key";
+      end;
+    end;
+    copy.packet := place.packet;
+    copy.row := row;
+    copy.queue := item.queue;
+    copy.beats := item.beats;
+    copy.seq := issue_count[item.queue];
+    copy.slot := place.slot[lane];
+    copy.final := place.taken[lane] + 1 = share[place.packet][lane];
+    issue_count[item.queue] := issue_count[item.queue] + 1;
+    status[place.packet][lane][row] := ISSUED;
+    seen[item.queue] := true;
+    last_lane[item.queue] := lane;
+    last_slot[item.queue] := place.taken[lane];
+    place.taken[lane] := place.taken[lane] + 1;
+  end;
+end;
+
+-- ==================================================================
 -- Start
 -- ==================================================================
 
@@ -222,7 +378,10 @@ begin
   undefine entry;
   for packet: packet_t do
     for lane: lane_t do
-      status[packet][lane] := NONE;
+      share[packet][lane] := 0;
+      for row: row_t do
+        status[packet][lane][row] := NONE;
+      end;
     end;
     for queue: queue_t do
       unfinished[packet][queue] := 0;
@@ -232,7 +391,11 @@ begin
   clear_place(next);
   for queue: queue_t do
     in_block[queue] := 0;
+    left_count[queue] := 0;
     issue_count[queue] := 0;
+    seen[queue] := false;
+    undefine last_lane[queue];
+    undefine last_slot[queue];
     credit[queue] := 0;
     taken[queue] := 0;
     busy[queue] := false;
@@ -284,8 +447,8 @@ end;
 -- Header arrival
 -- ==================================================================
 
--- A packet takes the free place behind the others, with no copy or one
--- copy of one or two beats in each of the two lanes
+-- A packet takes the free place behind the others, with no row, one or
+-- two rows in each lane
 ruleset pick: 0..PICKS - 1 do
   rule "arrive"
     arrived < PACKETS & !next.valid & group_code(pick)
@@ -295,23 +458,27 @@ ruleset pick: 0..PICKS - 1 do
     place: place_t;
   begin
     code := pick;
+    undefine place;
     place.valid := true;
     place.packet := arrived;
     for lane: lane_t do
-      place.issued[lane] := false;
-      undefine place.slot[lane];
-      if code % ENTRIES = 0 then
-        place.written[lane] := true;
-      else
-        place.written[lane] := false;
-        entry[arrived][lane].queue := (code % ENTRIES - 1) % QUEUES;
-        entry[arrived][lane].beats := 1 + (code % ENTRIES - 1) / QUEUES;
-        status[arrived][lane] := PLANNED;
-        alias waiting_copies: unfinished[arrived][entry[arrived][lane].queue] do
-          waiting_copies := waiting_copies + 1;
+      place.taken[lane] := 0;
+      place.read[lane] := 0;
+      place.landed[lane] := 0;
+      place.shown[lane] := false;
+      share[arrived][lane] := share_rows(code % SHARES);
+      place.written[lane] := share[arrived][lane] = 0;
+      for row: row_t do
+        if row < share[arrived][lane] then
+          alias item: entry[arrived][lane][row] do
+            item.queue := share_entry(code % SHARES, row) % QUEUES;
+            item.beats := 1 + share_entry(code % SHARES, row) / QUEUES;
+            status[arrived][lane][row] := PLANNED;
+            unfinished[arrived][item.queue] := unfinished[arrived][item.queue] + 1;
+          end;
         end;
       end;
-      code := code / ENTRIES;
+      code := code / SHARES;
     end;
     if head.valid then
       next := place;
@@ -354,7 +521,13 @@ ruleset ready_code: 0..(1 << LANES) - 1 do
     granted:       array [lane_t] of boolean;
     queue_granted: array [queue_t] of boolean;
     taking:        array [queue_t] of 0..2;
-    candidate:     entry_t;
+    row:           row_t;
+    head_shown:    array [lane_t] of boolean;
+    head_rank:     array [lane_t] of ranks_t;
+    head_key:      array [lane_t] of keys_t;
+    next_shown:    array [lane_t] of boolean;
+    next_rank:     array [lane_t] of ranks_t;
+    next_key:      array [lane_t] of keys_t;
     writer:        0..2;
     picked:        boolean;
 
@@ -371,8 +544,10 @@ ruleset ready_code: 0..(1 << LANES) - 1 do
       open_before[queue] := 0;
       for packet: packet_t do
         for lane: lane_t do
-          if status[packet][lane] = OPEN & entry[packet][lane].queue = queue then
-            open_before[queue] := 1;
+          for row: row_t do
+            if status[packet][lane][row] = OPEN & entry[packet][lane][row].queue = queue then
+              open_before[queue] := 1;
+            end;
           end;
         end;
       end;
@@ -439,12 +614,13 @@ ruleset ready_code: 0..(1 << LANES) - 1 do
           assert slot_busy[lane][copy.slot] "ownership: copy reads a free header slot";
           emitted_valid := true;
           emitted.packet := copy.packet;
+          emitted.row := copy.row;
           emitted.queue := copy.queue;
           emitted.seq := copy.seq;
           emitted.first := front_index[lane] = 0;
           emitted.last := front_index[lane] = copy.beats - 1;
           emitted.header := slot_header[lane][copy.slot];
-          if emitted.last then
+          if emitted.last & copy.final then
             slot_busy[lane][copy.slot] := false;
             undefine slot_header[lane][copy.slot];
           end;
@@ -518,8 +694,24 @@ ruleset ready_code: 0..(1 << LANES) - 1 do
     end;
 
     -- ==============================================================
-    -- Issue
+    -- Entry buffers and issue
     -- ==============================================================
+
+    -- rows read in the last cycle land
+    for lane: lane_t do
+      if head.valid then
+        head.landed[lane] := head.read[lane];
+      end;
+      if next.valid then
+        next.landed[lane] := next.read[lane];
+      end;
+    end;
+
+    -- order of each lane's rows from the keys before this cycle's grants
+    for lane: lane_t do
+      settle(head, lane, head_shown[lane], head_rank[lane], head_key[lane]);
+      settle(next, lane, next_shown[lane], next_rank[lane], next_key[lane]);
+    end;
 
     -- Head candidates rank before the next packet's, lower lanes first.
     -- Below 4 x LANES credits a queue takes one copy a cycle, and none in
@@ -532,44 +724,58 @@ ruleset ready_code: 0..(1 << LANES) - 1 do
     end;
 
     for lane: lane_t do
-      if iss_ready[lane] & !blocked[lane] & to_issue(head, lane) & head.written[lane] then
-        candidate := entry[head.packet][lane];
-        if !busy[candidate.queue] & !queue_granted[candidate.queue]
-           & credit[candidate.queue] >= candidate.beats then
-          granted[lane] := true;
-          queue_granted[candidate.queue] := true;
-          taking[candidate.queue] := candidate.beats;
-          iss[lane].packet := head.packet;
-          iss[lane].queue := candidate.queue;
-          iss[lane].beats := candidate.beats;
-          iss[lane].seq := issue_count[candidate.queue];
-          iss[lane].slot := head.slot[lane];
-          issue_count[candidate.queue] := issue_count[candidate.queue] + 1;
-          status[head.packet][lane] := ISSUED;
-          head.issued[lane] := true;
+      if iss_ready[lane] & !blocked[lane] & to_issue(head, lane) & head.shown[lane]
+         & head.written[lane] then
+        row := front_row(head, lane);
+        alias candidate: entry[head.packet][lane][row] do
+          if !busy[candidate.queue] & !queue_granted[candidate.queue]
+             & credit[candidate.queue] >= candidate.beats then
+            take_copy(head, lane, row, iss[lane]);
+            granted[lane] := true;
+            queue_granted[candidate.queue] := true;
+            taking[candidate.queue] := candidate.beats;
+          end;
         end;
       end;
     end;
 
     for lane: lane_t do
       if !granted[lane] & iss_ready[lane] & !blocked[lane] & to_issue(next, lane)
-         & next.written[lane] then
-        candidate := entry[next.packet][lane];
-        if !(head_left & in_mask(head.packet, candidate.queue))
-           & !busy[candidate.queue] & !queue_granted[candidate.queue]
-           & credit[candidate.queue] >= candidate.beats then
-          granted[lane] := true;
-          queue_granted[candidate.queue] := true;
-          taking[candidate.queue] := candidate.beats;
-          iss[lane].packet := next.packet;
-          iss[lane].queue := candidate.queue;
-          iss[lane].beats := candidate.beats;
-          iss[lane].seq := issue_count[candidate.queue];
-          iss[lane].slot := next.slot[lane];
-          issue_count[candidate.queue] := issue_count[candidate.queue] + 1;
-          status[next.packet][lane] := ISSUED;
-          next.issued[lane] := true;
+         & next.shown[lane] & next.written[lane] then
+        row := front_row(next, lane);
+        alias candidate: entry[next.packet][lane][row] do
+          if !(head_left & in_mask(head.packet, candidate.queue))
+             & !busy[candidate.queue] & !queue_granted[candidate.queue]
+             & credit[candidate.queue] >= candidate.beats then
+            take_copy(next, lane, row, iss[lane]);
+            granted[lane] := true;
+            queue_granted[candidate.queue] := true;
+            taking[candidate.queue] := candidate.beats;
+          end;
         end;
+      end;
+    end;
+
+    -- the order is held from the first take
+    for lane: lane_t do
+      if head.valid & head.taken[lane] = 0 then
+        head.shown[lane] := head_shown[lane];
+        head.rank[lane] := head_rank[lane];
+        head.key[lane] := head_key[lane];
+      end;
+      if next.valid & next.taken[lane] = 0 then
+        next.shown[lane] := next_shown[lane];
+        next.rank[lane] := next_rank[lane];
+        next.key[lane] := next_key[lane];
+      end;
+    end;
+
+    -- one edit read a lane, the head packet's rows first
+    for lane: lane_t do
+      if head.valid & head.read[lane] < share[head.packet][lane] then
+        head.read[lane] := head.read[lane] + 1;
+      elsif next.valid & next.read[lane] < share[next.packet][lane] then
+        next.read[lane] := next.read[lane] + 1;
       end;
     end;
 
