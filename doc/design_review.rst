@@ -6,9 +6,16 @@ The plan was reviewed by working concrete cases through it, and the
 following table lists each fault that was shown with its failing case, its
 severity, the fix now in the design and the bench run or flow run that
 covers it. Section numbers refer to the specification. Rows DR come from the
-review of the plan, rows R2 from the review of the revised plan, and rows R3
-from the review of the lane front's two spare places, which was worked from
-the requirements, the specification and the proposed change alone.
+review of the plan, rows R2 from the review of the revised plan, rows R3
+from the review of the lane front's two spare places, and rows R4 from the
+review of the lanes' row order (commits 8179346 and 36cb62e). The R3 and R4
+reviews were worked from the requirements, the specification and the
+proposed change alone. The R4 review ran its cases (lane shares of four and
+five rows, a packet into an empty block, a reset in mid-packet, ``cp_ready``
+held low while a front is sorted, a configuration packet between sorted
+packets, the first cycle after reset, random traffic) on a testbench of its
+own. Each passed at the ports with no copy lost, repeated or out of queue
+order, and the faults below are those of latency, rate and text.
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +158,62 @@ the requirements, the specification and the proposed change alone.
      - Sections 3.3, 4, 5, 6 and 10 updated (37,205 flops, chains of 1,162
        or 1,163)
      - scan simulation of the routed netlist
+   * - R4-1
+     - A group of three to queues 13 to 15, then 0 to 5 cycles later a
+       group of 12 to queues 0 to 11, shows the second packet's first beat
+       13 cycles after its header, against the 12 of the requirement. The
+       packets share no queue, but every lane waited for its fourth row
+       while any copy was in the lanes
+     - medium
+     - A packet none of whose queues has a copy in the lanes or in an
+       earlier packet issues in row order (3.2, commit f8c914b). The case
+       takes 10 cycles
+     - latency run, packets behind a packet to other queues
+       (``loaded_first_copy_latency_cycles``)
+   * - R4-2
+     - Lane-moving groups whose lane share is over four rows fall back to
+       row order, and about 15% of the six-copy orders stay below 3.0; the
+       specification no longer said that such orders miss the requirement
+     - medium
+     - None in the RTL. The orders that stay below 3.0 are measured on
+       commit f8c914b and listed in section 5 as open: 15% of the six-copy
+       orders (lowest 2.573), the reverse order of 15 (2.500) and 32% of
+       drawn orders of 15. The alternate run holds its order to 3.0 at 6,
+       9, 12 and 15 copies
+     - alternate run; the order tables of section 5
+   * - R4-3
+     - The key slot of 2 bits wraps, so the fifth copy of a lane's share
+       has slot 0 where the rule gives 4
+     - low
+     - The slot stops at 3 (3.2, commit f8c914b)
+     - alternate run at 15 copies (rate only); no bench check reads the
+       slot
+   * - R4-4
+     - Section 3.2 spoke of one entry buffer and of reads for three
+       packets; each lane has two buffers of four rows and also reads for
+       the packet three behind the head, sometimes ahead of the last rows of
+       the packet two behind
+     - low
+     - Section 3.2 describes both buffers and the four packets read
+     - none beyond the text
+   * - R4-5
+     - The row-order start of an empty block was decided by each lane at
+       its first take, so with one lane's first queue out of credit that
+       lane sorted while the others did not
+     - low
+     - The free flag is held for each packet from its first grant in any
+       lane (3.2, commit f8c914b)
+     - latency run, packet into an empty block with one lane's first queue
+       out of credit
+   * - R4-6
+     - The cell count of the row-order RTL was given as 99,266 and as
+       99,255, the first including the 11 macros
+     - low
+     - Cell counts are of standard cells only (99,255; 99,590 at f8c914b)
+     - none beyond the text
+   * - R4-7
+     - The list of clock gates in section 9 left out the header-slot gates,
+       four a lane
+     - low
+     - Section 9 lists them
+     - none beyond the text

@@ -142,14 +142,38 @@ last copy. It also counts each lane's next copy of the head packet as issued,
 because the next packet's order is settled in the cycle in which the head
 packet issues its last copies, and those are then the lanes' next copies.
 
-A packet's rows in a lane are all read into the lane's entry buffer, which
-holds four rows, before the first of them issues. A lane's edit reads serve
-the head packet, then the next packet, then the packet two behind the head.
-Rows issue in row order, each as soon as it is read, in two cases: a lane's
-share of more than four rows, and a packet that starts while every lane is
-idle and no copy is granted or in an issue register. The second case keeps
-a packet into an empty block on the cycles of section 3.1, whatever the size
-of its group.
+Each lane has two entry buffers of four rows. The head packet's buffer
+also serves the packet two behind the head, and the next packet's buffer
+the packet three behind. A lane's edit reads serve the head packet first,
+then the next packet, then the packets two and three behind, so a read for
+the packet three behind may come before the last rows of the packet two
+behind. A packet's rows in a lane are all read into its buffer before the
+first of them issues, except in two cases in which rows issue in row order,
+each as soon as it is read: a lane's share of more than four rows, and a
+free packet.
+
+A packet is free when none of its queues has a copy between issue and the
+hand-off of its last beat, and none is in the queue mask of an earlier
+packet still held by the scheduler. A free packet waits for no earlier
+copy, so its order does not matter, and row order keeps its first copy on
+the cycles of section 3.1 whatever the size of its group, behind an earlier
+packet to other queues as well as in an empty block. The scheduler keeps a
+free flag for each place. The flag follows the place's queue mask until the
+packet's first copy is granted in any lane and is then held, so that every
+lane of a packet issues it the same way. Where consecutive packets share
+queues, the earlier packet's copies are in the lanes when the next packet's
+order is settled, so that packet is sorted.
+
+The copies in the lanes are counted for each queue (``in_lanes_q``, 6 bits).
+A count rises by the copies granted to the queue, one cycle after the grant,
+and falls by the lanes' registered ``done`` pulses, which carry one bit for
+each copy on its last beat (the second beat of a tunneled copy). A queue is
+busy while its count is not zero, while a copy to it was granted in the
+previous cycle, and in the cycle of a grant. The slot of a key stops at 3,
+so the fifth and later copies of a lane's share of more than four rows have
+slot 3. The simulation checks that no count falls below zero or reaches 64,
+and that every count is zero while all lanes are idle and no issue register
+is valid.
 
 3.3 Center and lane
 -------------------
@@ -247,8 +271,8 @@ header every two cycles. A row is freed when its header has been read, so the
 
 The 256 waiting descriptors are held in flip-flops, with one clock gate for
 each entry. Their 16,384 flops are the largest group of cells in the block,
-41% of the 39,512 flops of the synthesized design (synthesis of commit
-8179346). The synthesized sizes of the RTL since the freeze are given in the
+41% of the 39,617 flops of the synthesized design (synthesis of commit
+f8c914b). The synthesized sizes of the RTL since the freeze are given in the
 following table.
 
 =================  ======  ======  ==============================================
@@ -257,13 +281,15 @@ RTL commit         Flops   Cells   Change
 907935c (run R5)   36,209  88,426  frozen RTL
 d5de0ad            37,205  91,942  two spare places in each lane's front
 8179346            39,512  99,255  row order of section 3.2, four header slots
+f8c914b            39,617  99,590  free packets in row order, key slot held at 3
 =================  ======  ======  ==============================================
 
 The spare places add 332 flops, two clock gates and two 165-bit 2:1
 multiplexers to a lane. The row order adds a fourth header slot of 512 flops
 to each lane, a fourth row of 102 bits to each of the two entry buffers of
 each lane, and 159 flops for the ranks of the rows, the last copy of each
-queue and their control.
+queue and their control. The free flags, the counts of copies in the lanes
+and the held key slots add 105 flops more.
 
 The kit's SRAM views are typical only. Every figure here that rests on their
 timing is an estimate.
@@ -281,16 +307,18 @@ FIGURE line                         Bench run      Traffic
 ``untunneled_copies_per_cycle``     untunneled     groups of six, untunneled
 ``tunneled_copies_per_cycle``       workload       peak workload, also used for power
 ``first_copy_latency_cycles``       latency        single packets into an empty block
-``alternate_copies_per_cycle_N``    alternate      two groups of N = 6, 9 or 12
+``alternate_copies_per_cycle_N``    alternate      two groups of N = 6, 9, 12 or 15
                                                    untunneled copies over the same
                                                    queues, copy ``k`` of the second
                                                    group to the queue of copy
                                                    ``(k + 1) mod N`` of the first, so
                                                    that every queue moves one lane
-                                                   between packets
+                                                   between packets; the run fails
+                                                   below 3.0
 ``bound_alternate_N``               alternate      ``3r / (r + 1)`` for ``N = 3r``,
-                                                   below which the run fails
-``alternate_copies_per_cycle``      alternate      the lowest of the three rates, held
+                                                   the row-order bound, printed for
+                                                   comparison
+``alternate_copies_per_cycle``      alternate      the lowest of the four rates, held
                                                    to 3.0 by the sign-off goal
 ``rate_untunneled_N``               sweep          repeated packets to one untunneled
                                                    group of N copies
@@ -362,27 +390,39 @@ at least
 
 copies a cycle, and the reverse order no more. That is 2.000, 2.250 and 2.400
 for 6, 9 and 12 untunneled copies, and 1.000 and 1.200 for 3 and 6 tunneled
-copies. The alternate run fails below the untunneled bound. The row order of
-section 3.2 lets a lane issue first the copies whose queues' previous copies
+copies. The alternate run prints that bound beside each rate and fails
+below 3.0. The row order of section 3.2 lets a lane issue first the copies whose queues' previous copies
 leave first, which breaks such chains.
 
 The measured rates of two alternating groups A and B over the same queues,
 where copy ``k`` of A goes to queue ``k``, are given in the following table
 for the RTL before and after the row order. Each cell gives the rates at
 ``N`` = 6, 9 and 12. They come from runs in Verilator on a copy of the
-testbench whose run takes the order of B for each row. Packets 40 to 259 of
-300 are measured, as in the alternate run, which itself measures the
-``(k + 1) mod N`` row.
+testbench whose run takes the order of B for each row, and for commit
+f8c914b on a testbench of its own with the same traffic. Packets 40 to 259
+of 300 are measured, as in the alternate run, which itself measures the
+``(k + 1) mod N`` row at 6, 9, 12 and 15.
 
-============================  ===================  ===================
-Queue of copy ``k`` of B      RTL of d5de0ad       RTL of 8179346
-============================  ===================  ===================
-``k``, no queue moves         3.000, 3.000, 3.000  3.000, 3.000, 3.000
-next lane in the same row     3.000, 3.000, 3.000  3.000, 3.000, 3.000
-``(k + 1) mod N``             2.000, 2.571, 3.000  3.000, 3.000, 3.000
-staircase order, given below  2.672, 3.000, 3.000  3.000, 3.000, 3.000
-``N - 1 - k``, reverse order  2.000, 2.250, 2.400  3.000, 3.000, 3.000
-============================  ===================  ===================
+============================  ===================  ===================  ===================
+Queue of copy ``k`` of B      RTL of d5de0ad       RTL of 8179346       RTL of f8c914b
+============================  ===================  ===================  ===================
+``k``, no queue moves         3.000, 3.000, 3.000  3.000, 3.000, 3.000  3.000, 3.000, 3.000
+next lane in the same row     3.000, 3.000, 3.000  3.000, 3.000, 3.000  3.000, 3.000, 3.000
+``(k + 1) mod N``             2.000, 2.571, 3.000  3.000, 3.000, 3.000  3.000, 3.000, 3.000
+staircase order, given below  2.672, 3.000, 3.000  3.000, 3.000, 3.000  3.000, 3.000, 3.000
+``N - 1 - k``, reverse order  2.000, 2.250, 2.400  3.000, 3.000, 3.000  3.000, 3.000, 3.000
+============================  ===================  ===================  ===================
+
+At fifteen copies, the RTL of f8c914b gives the following rates.
+
+============================  ==============
+Queue of copy ``k`` of B      RTL of f8c914b
+============================  ==============
+``k``, no queue moves         3.000
+next lane in the same row     3.000
+``(k + 1) mod N``             3.000
+``N - 1 - k``, reverse order  2.500
+============================  ==============
 
 The staircase order is 0, 3, 4, 1, 2, 5 for six copies, 0, 6, 7, 3, 4, 5, 1,
 2, 8 for nine and 0, 9, 10, 3 to 8, 1, 2, 11 for twelve. It needs one lane to
@@ -392,15 +432,23 @@ an older packet when the head packet's header was due, so that packet waited
 for a free header slot and the rate stayed at 2.672.
 
 Over all 720 orders of B at six copies, each run from reset, 85.0% reach
-3.000 and the lowest rate is 2.568, against 11.4% and 2.000 in row order.
-Each of 300 drawn orders at nine and at twelve copies reaches 3.000, against
-49.3% and 60.3%. In the rate models, a search over the next packet's order
-reaches the remaining orders at six copies only with five header slots and
-places (``runs/rate_lane_moving.rst``). The measured rates agree within
-0.0035 with those of the cycle model ``model/rate/cycle.py`` run with entry
-buffers of four rows, the older place read first and four header slots,
-except for 36 orders at six copies that come out up to 0.0051 lower. In
-these the RTL issues the first packet of the run in row order without
+3.000 and the lowest rate is 2.568, against 11.4% and 2.000 in row order
+(commit 8179346); on commit f8c914b the share is the same and the lowest
+rate is 2.573. Each of 300 drawn orders at nine and at twelve copies
+reaches 3.000, against 49.3% and 60.3% in row order. At fifteen copies a
+lane's share of five rows is issued in row order (section 3.2), so the
+reverse order stays at its row-order bound of 2.500, and of 300 drawn
+orders (seed 1115) 68.0% reach 3.000 and the lowest rate is 2.500. These
+orders, the 15% of six-copy orders and the tunneled groups of three below
+miss the requirement of three copies a cycle, and they remain open. Entry
+buffers of five rows would take the fifteen-copy orders into the sort. In
+the rate models, a search over the next packet's order reaches the
+remaining orders at six copies only with five header slots and places
+(``runs/rate_lane_moving.rst``). The measured rates of commit 8179346 agree
+within 0.0035 with those of the cycle model ``model/rate/cycle.py`` run with
+entry buffers of four rows, the older place read first and four header
+slots, except for 36 orders at six copies that come out up to 0.0051 lower.
+In these the RTL issues the first packet of the run in row order without
 waiting for its last row (section 3.2), which the model does not.
 
 Tunneled groups of three with B = (1, 2, 0) or (2, 1, 0) stay at 1.000, at
@@ -485,14 +533,22 @@ outstanding, and those with its stored beats and the credits it owes must
 make up the allowance.
 
 ``lane_pipeline.m`` follows the scheduler and the lanes cycle by cycle for
-three packets, each with no copy or one copy of one or two beats in each lane.
-It holds the head and next places with the issue rule of section 3.2, the
-credit counters with the rule of section 8.1 and returned credits usable from
-the second cycle, the issue counters and sequence numbers, the three header
-slots of each lane, the four-place front with its ``iss_ready`` rule and no
-issue after a tunneled copy, the output register and two-entry skid buffer
-behind the registered stall, and the emit counters with the registered
-``done`` pulses and the hold of section 6. In every cycle ``cp_ready`` of each
+two packets, each with no row, one row or two rows in each of two lanes. A
+lane reads one edit row a cycle into its entry buffer, the head packet's rows
+ahead of the next packet's, and a row lands in the cycle after its read. A
+lane's rows of a packet are ordered in the cycle in which the last of them
+lands, and the first of them can issue in the next cycle. The order is by the
+key of section 3.2, from the last lane and slot of each queue as they stand
+at the start of the cycle, with every lane's next copy of the head packet
+counted as taken, and it is worked out again in every cycle until the lane
+takes its first copy of the packet, and then held. The model also holds the
+head and next places with the issue rule of section 3.2, the credit counters
+with the rule of section 8.1 and returned credits usable from the second
+cycle, the issue counters and sequence numbers, four header slots a lane
+with ``iss_last`` on the last copy taken, the four-place front with its
+``iss_ready`` rule and no issue after a tunneled copy, the output register
+and two-entry skid buffer behind the registered stall, and the emit counters
+with the registered ``done`` pulses and the hold of section 6. In every cycle ``cp_ready`` of each
 lane is chosen freely, and the queue manager drains one stored beat of each
 queue and returns its credit in the next cycle. The checks are given in the
 following table.
@@ -515,18 +571,23 @@ credits      no grant exceeds its queue's counter, and the counter less the
              credits being taken, the returned credits not yet counted, the
              beats in the block, the beats stored and the credits owed make up
              the allowance
+sort         a lane takes the row with the lowest key of the rows not yet
+             taken, ties in row order, only after all of its rows of the
+             packet have landed, and a first beat carries the next sequence
+             number of its queue
 deadlock     no state has only cycles that lead back to itself, the model
              starting over once the last copy has left
 ===========  ==================================================================
 
-The results of ``make model`` at commit 04df3aa are given in the following
-table. The run times are those of the verifier alone, on three threads.
+The results of ``make model`` with the sorted issue are given in the
+following table. The run times are those of the verifier alone, on three
+threads.
 
 ===================  ==========  ===========  ==========  ========
 Model                States      Rules fired  Run time    Result
 ===================  ==========  ===========  ==========  ========
 ``credit_messages``  1,864       239,220      under 1 s   no error
-``lane_pipeline``    6,858,792   28,912,352   228 s       no error
+``lane_pipeline``    3,038,923   12,386,441   162 s       no error
 ===================  ==========  ===========  ==========  ========
 
 Neither model finds an error in the rules as specified. The seeded faults of
@@ -542,30 +603,48 @@ issue rule removed                          ``lane_pipeline``    order: a copy l
 ``done`` pulses not passed to other lanes   ``lane_pipeline``    deadlock
 whole allowance returned at the restart     ``credit_messages``  credit conservation
 outstanding credits kept across a reset     ``credit_messages``  credit conservation
+rows ranked in row order, keys ignored      ``lane_pipeline``    sort: copy taken ahead of a row with a
+                                                                 lower key
+``iss_last`` on the last row instead of     ``lane_pipeline``    ownership: copy reads a free header slot
+the last copy taken
 ==========================================  ===================  ==========================================
 
 The counterexamples of the first two faults are replayed as directed cases of
 the stall run, which pass on the RTL of commit d5de0ad and fail on copies of
 it with the same rule removed. The third fault stops the alternate and stall
 runs with copies outstanding, and the fourth fails the reset run on queue
-overflow when the bench's queue manager model makes it.
+overflow when the bench's queue manager model makes it. The two faults of
+the sorted issue have no directed case in the bench. The first is the
+issue order that the order run checks at the ports, and the second shows
+at the ports only when a third packet's header is written into the freed
+slot before the late copy reads it.
 
 6.1.1 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With one copy a lane in each packet, ``lane_pipeline`` has no rows, partial
-rows, start lanes or row order (section 3.2), and a lane never holds more than
-three copies. Like the RTL of commit d5de0ad, it has three header slots a
-lane. Its front therefore holds at most one copy, so the spare places and a
-low ``iss_ready`` are not reached. An allowance of two credits stays below the
-``4 x LANES`` credits at which a queue takes several copies in one cycle, so
-that rule and the numbering of copies to one queue in lane order are not
-reached either. The queue manager never holds credits back, so credits run
-short only while copies are in the block. The model has no configuration
-packet and no reset, its sequence numbers do not wrap, the rotate and finish
-stages are folded into the issue stage, and a packet takes a free place in any
-cycle instead of passing through the header store and the preparation stage.
-Edits and all data other than the header's packet are left out.
+``lane_pipeline`` is built at two lanes, two queues, two packets, two rows
+a lane and an allowance of two credits. A lane's share of two rows holds
+copies of one beat, so a tunneled copy is always the only row of its lane.
+Each place has an entry buffer of its own that holds its whole share, so the
+buffer shared with the place two behind the head, its count of booked
+entries and the reads for that place are not modelled. No share exceeds the
+buffer, so the row order past four rows is not reached. Every packet is
+sorted: the free packets of section 3.2, which issue in row order, are not
+modelled, which leaves out no order that the sort does not already allow.
+With two packets the four header slots never fill, so no packet waits for a
+slot and no slot is written twice, and the data check cannot fail. Extra
+invariants run on a copy of the model show that a front never holds four
+copies and ``iss_ready`` never falls. An allowance of two credits stays below
+the ``4 x LANES`` credits at which a queue takes several copies in one cycle,
+so that rule and the numbering of copies to one queue in lane order are not
+reached. The deadlock check is that of rumur, a state with no successor other
+than itself. A liveness check that the last copy can always leave did not
+finish within 300 s and is not part of the model. The model has no
+configuration packet and no reset, its sequence numbers do not wrap, the
+rotate and finish stages are folded into the issue stage, and a packet takes
+a free place in any cycle instead of passing through the header store and the
+preparation stage. Edits and all data other than the header's packet are left
+out.
 
 ``credit_messages`` abstracts the block to credit counters and one copy a lane
 at the port, with an order rule of its own that stands for section 6. The
@@ -704,8 +783,8 @@ macros are clocked ahead of their flops. In run R10 the SRAMs are clocked
 244 to 379 ps after the pin at SS, against a flop mean of 392 ps.
 
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, one for each pipeline
-stage of each lane, one for each row of the edit entry buffers and one for
-each descriptor entry. Their test enable is ``scan_en``, so every gate is open
+stage of each lane, one for each of a lane's four header slots, one for
+each row of the edit entry buffers and one for each descriptor entry. Their test enable is ``scan_en``, so every gate is open
 in shift.
 
 10. Scan
