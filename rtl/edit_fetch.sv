@@ -189,13 +189,14 @@ module edit_fetch #(
   // fronts are matched beside the table look-up rather than merged into
   // the table first, which keeps the look-up off the end of the path.
   function automatic logic [2:0] key_of(input logic [3:0]         queue,
+                                        input logic [15:0]        queue_hit,
                                         input logic [47:0]        keys,
                                         input logic [LANES-1:0]   fronts,
                                         input logic [4*LANES-1:0] front_queues,
                                         input logic [2*LANES-1:0] front_slots);
     key_of = 3'd0;
     for (int index = 0; index < 16; index++) begin
-      key_of = key_of | (keys[3 * index +: 3] & {3{queue == 4'(index)}});
+      key_of = key_of | (keys[3 * index +: 3] & {3{queue_hit[index]}});
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (fronts[lane] && front_queues[4 * lane +: 4] == queue) begin
@@ -212,7 +213,8 @@ module edit_fetch #(
   assign arrive_queue  = read_data[127:124];
   assign arrive_tunnel = read_data[121];
   assign landed_low    = {arrive_queue, 16'b1 << arrive_queue, arrive_tunnel};
-  assign landed_key    = key_of(arrive_queue, last_key, front_valid, front_queue, front_slot);
+  assign landed_key    = key_of(arrive_queue, 16'b1 << arrive_queue, last_key, front_valid, front_queue,
+                                front_slot);
 
   // ------------------------------------------------------------------
   // Entry buffers
@@ -289,19 +291,23 @@ module edit_fetch #(
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
       logic                  entry_clk;
       logic [ENTRY_BITS-1:0] entry_q;
+      logic [15:0]           queue_hit_q;
       logic [3:0]            stored_queue;
       logic [20:0]           stored_low;
 
+      // The queue is also kept decoded, so that the key look-up of the
+      // sort starts with an AND at the flops instead of a decoder.
       assign stored[entry] = entry_q;
       assign stored_queue  = entry_q[ENTRY_QUEUE_HIGH -: 4];
-      assign stored_low    = {stored_queue, 16'b1 << stored_queue, entry_q[ENTRY_TUNNEL]};
+      assign stored_low    = {stored_queue, queue_hit_q, entry_q[ENTRY_TUNNEL]};
 
       assign landing[entry]     = landing_q[entry];
       assign present[entry]     = valid_q[entry] | landing[entry];
       assign entry_high[entry]  = landing[entry] ? flight_high_q : high_q[entry];
       assign entry_index[entry] = landing[entry] ? flight_index_q : index_q[entry];
       assign entry_key[entry]   = landing[entry] ? landed_key
-                                : key_of(stored_queue, last_key, front_valid, front_queue, front_slot);
+                                : key_of(stored_queue, queue_hit_q, last_key, front_valid, front_queue,
+                                         front_slot);
       assign entry_low[entry]   = landing[entry] ? landed_low : stored_low;
 
       clock_gate u_gate (
@@ -312,7 +318,8 @@ module edit_fetch #(
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= read_data[127:ENTRY_LOW];
+        entry_q     <= read_data[127:ENTRY_LOW];
+        queue_hit_q <= 16'b1 << read_data[127:124];
       end
     end
 
