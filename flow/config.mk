@@ -66,7 +66,7 @@ export MACRO_PLACE_HALO  = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
 export SCAN_CHAINS = 32
 
 # Ports are buffered by the hook before global placement, which marks each
-# buffer and port net dont_touch, in place of the flow's own buffering.
+# port net dont_touch, in place of the flow's own buffering.
 export DONT_BUFFER_PORTS    = 1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 
@@ -104,9 +104,12 @@ export HOLD_SLACK_MARGIN  = 4
 export ROUTE_HOLD_MARGIN  = 8
 
 # Setup is repaired to a margin too: sign-off's extraction read the worst
-# setup path of R10 10 ps worse than the flow's own.
+# setup path of R10 10 ps worse than the flow's own. The routed repair
+# aims above the block's setup margin of 24.7 ps at sign-off, since with a
+# target of 10 ps it stopped after one round at 11 to 15 ps on the sort
+# paths of the row-order lanes.
 export SETUP_SLACK_MARGIN = 15
-export ROUTE_SETUP_MARGIN = 10
+export ROUTE_SETUP_MARGIN = 35
 
 # ------------------------------------------------------------------
 # Routing

@@ -203,13 +203,9 @@ for {set c 0} {[$block findBTerm "scan_in\[$c\]"] ne "NULL"} {incr c} {
     if {$port_buffer eq "NULL" || ![passes_through [[$port_buffer getInst] getMaster]]} {
       error "scan_out\[$c\] is not driven by a port buffer"
     }
-    # The port buffer is dont_touch against the repairs, so the mark is
-    # lifted for this one reconnection.
     set port_input [single_input [$port_buffer getInst]]
-    [$port_buffer getInst] setDoNotTouch 0
     $port_input disconnect
     $port_input connect [[$light findITerm QN] getNet]
-    [$port_buffer getInst] setDoNotTouch 1
     set chain [concat [lsearch -all -inline -not -exact $chain $light] [list $light]]
     set last  $light
   }
@@ -389,8 +385,8 @@ global_connect
 # Repair and legalize
 # ------------------------------------------------------------------
 
-# The port buffers and port nets keep the dont_touch marks of placement
-# (port_buffers.tcl), so repair leaves each port its lone buffer.
+# The port nets keep the dont_touch marks of placement (port_buffers.tcl),
+# so repair leaves each port its lone buffer.
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -3,9 +3,10 @@
 # Port buffers that every later repair keeps
 # ------------------------------------------------------------------
 
-# Each signal port gets one buffer, and the buffer and the port's net are
-# marked dont_touch, so that no repair takes the buffer out or hangs a
-# gate on the port. In run R13 the timing-driven placement removed the
+# Each signal port gets one buffer, and the port's net is marked
+# dont_touch, so that no repair takes the buffer out or hangs a gate on the
+# port. The buffer itself may still be resized or given another threshold
+# voltage, which repairs hold at the output ports without hold buffers. In run R13 the timing-driven placement removed the
 # buffer of cp_ready[0] and the repair after the tree put an OR gate and a
 # rebuffer on its port net.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -27,7 +28,6 @@ foreach bterm [$block getBTerms] {
     continue
   }
   $net setDoNotTouch 1
-  $inst setDoNotTouch 1
   incr marked
 }
-puts "Port buffers: $marked ports with a buffer marked dont_touch"
+puts "Port buffers: $marked port nets with a lone buffer marked dont_touch"

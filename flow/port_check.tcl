@@ -5,7 +5,8 @@
 
 # Appends to the caller's faults each input port, clk aside, whose net has
 # any load but one buffer, and each output port driven by anything but one
-# buffer or tie cell.
+# buffer or tie cell. Hold repair may turn a port buffer into a hold buffer
+# (HB), which is a buffer too.
 set port_faults 0
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
@@ -17,10 +18,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     lappend cells [[[$iterm getInst] getMaster] getName]
   }
   if {[$bterm getIoType] eq "INPUT"} {
-    set ok [expr {[llength $cells] == 1 && [string match {BUF*} [lindex $cells 0]]}]
+    set ok [expr {[llength $cells] == 1 && [regexp {^(BUF|HB)} [lindex $cells 0]]}]
   } else {
-    set ok [expr {[llength $cells] == 1 && [string match {BUF*} [lindex $cells 0]]
-      || [llength $cells] == 1 && [string match {TIE*} [lindex $cells 0]]}]
+    set ok [expr {[llength $cells] == 1 && [regexp {^(BUF|HB|TIE)} [lindex $cells 0]]}]
   }
   if {!$ok && [$bterm getName] ne "clk"} {
     incr port_faults
