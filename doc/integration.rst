@@ -34,7 +34,11 @@ netlist        ``barinas_mre.v``                  final netlist with the scan ch
 SPEF           ``barinas_mre_ss.spef``,           parasitics of the final layout, one
                ``barinas_mre_tt.spef``,           file for each corner, all copies of
                ``barinas_mre_ff.spef``            one extraction
-SDC            ``func.sdc``, ``shift.sdc``        constraints of each mode
+SDC            ``func_ss.sdc``, ``func_tt.sdc``,  constraints of each mode at each
+               ``func_ff.sdc``,                   corner, with plain port delays
+               ``shift_ss.sdc``,
+               ``shift_tt.sdc``,
+               ``shift_ff.sdc``
 power grid     ``pdn.tcl``                        grid script of the layout
 bump feeds     ``bumps_two_rows.toml``,           IR feed points on the M9 straps under
                ``bumps_one_row.toml``             two rows and one row of bumps
@@ -77,9 +81,41 @@ which serves at every corner.
 The setup and hold checks of the views include the on-chip variation
 derates of ``func.sdc``, but the clock-to-output arcs and the clock
 insertion delays do not. The top level must derate the block's arcs as it
-derates its own cells. ``func.sdc`` and ``shift.sdc`` source
-``/opt/signoff/sdc.tcl`` for their port budgets, so that file must be
-present where they are read.
+derates its own cells.
+
+The project's ``constraints/func.sdc`` and ``constraints/shift.sdc`` give
+their port budgets against the mean clock arrival at the registers, through
+a procedure of the sign-off installation that picks a reference pin on the
+layout. The hand-off SDCs are therefore written by ``flow/handoff_sdc.tcl``
+rather than copied, one for each mode and corner (``MODE_CORNER.sdc``). Each
+comes from a session of its own on the final layout, with only its corner's
+kit Liberty loaded, the clocks propagated and the SPEF annotated. The
+session reads the committed SDC of the mode and writes the constraints out
+with each port delay as a plain number from the clock edge at ``clk``. An
+input delay is the budget plus the clock arrival at the reference pin, late
+for ``-max`` and early for ``-min``, and an output delay is the budget less
+that arrival, early for ``-max`` and late for ``-min``. The clock,
+uncertainty, case analysis, derates, drivers, loads and exceptions are
+those of the project's file, and the clock is propagated.
+
+The clock arrives earlier at the faster corners, so each SDC holds at its
+own corner only. An SDC must be read in a timing session of that corner,
+with the kit's Liberty and ``barinas_mre_CORNER.lib`` of the same corner,
+and never with another corner's views. The SS file read at FF would be
+optimistic for hold by about 118 ps. The following table gives the
+delays of ``hdr_valid`` in ``func_CORNER.sdc`` on the final layout.
+
+======  ===================  ===================
+Corner  ``-min`` delay (ps)  ``-max`` delay (ps)
+======  ===================  ===================
+SS      309.4                772.9
+TT      232.4                684.0
+FF      191.5                633.6
+======  ===================  ===================
+
+A plain output delay forgoes the clock reconvergence credit that the
+reference pin earns on the layout. The output delays are therefore a few
+picoseconds pessimistic on the output paths.
 
 The target ends with a check of the views against the final DEF
 (``scripts/check_views.py``). Its rules are given in the following table.
@@ -112,7 +148,22 @@ Liberty             ``clk`` is a clock pin, every output has an arc from
                     output leaves earlier at FF than at TT, and earlier at TT
                     than at SS
 copies              every repository file of the table is present
+SDC                 each mode has an SDC at each corner. Each holds no
+                    ``source`` and does not name ``/opt/signoff``, and a
+                    timer session on the netlist and the kit's Liberty of the
+                    SDC's corner, with that folder out of reach, reads it
+                    without an error or a warning. The arrival at every input
+                    and the required time at every output, with the
+                    reconvergence credit off, are within 0.01 ps of those of
+                    the project's SDC on the layout at that corner
 ==================  ===========================================================
+
+The SDC comparison leaves out the ports that have no time in one of the
+two sessions. Case analysis holds ``scan_en``, and ``rst_n`` has no input
+delay, so the layout's session gives neither an arrival. In shift mode the timer
+finds no path to 1757 of the 1777 outputs, so they have no required time in
+the check's session. The comparison therefore covers 2421 of the 2423 ports
+in func mode and 664 in shift mode.
 
 The target ``handoff-bad`` runs the check on damaged copies of the views
 (``tests/cases/bad_views.py``), at least one for each rule, and each copy

@@ -18,15 +18,30 @@ space := $(empty) $(empty)
 listed = $(subst $(space),$(comma)$(space),$(strip $1))
 
 # Repository files that go into the hand-off folder as they are
-HANDOFF_COPIES := constraints/func.sdc constraints/shift.sdc flow/pdn.tcl \
+HANDOFF_COPIES := flow/pdn.tcl \
 	signoff/bumps_two_rows.toml signoff/bumps_one_row.toml scripts/bump_sources.py
+
+# Modes whose SDC is written from the layout at every corner
+HANDOFF_MODES := func shift
+HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner).sdc))
+SIGNOFF_HOME  ?= /opt/signoff
+
+# Kit Liberty of one corner, the files that flow/handoff_sdc.tcl reads
+upper    = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
+kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_$(call upper,$1)_nldm_211120.lib.gz INVBUF_$(vt)_$(call upper,$1)_nldm_220122.lib.gz \
+	OA_$(vt)_$(call upper,$1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(call upper,$1)_nldm_211120.lib.gz \
+	SEQ_$(vt)_$(call upper,$1)_nldm_220123.lib)) $(SRAM_LIBS)
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v README.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-	$(notdir $(HANDOFF_COPIES)))
+	$(notdir $(HANDOFF_COPIES)) $(HANDOFF_SDCS))
 
 VIEWS = FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(FINAL_ODB) VIEW_SRAMS="$(SRAM_MASTERS)" \
 	$(PNR_RUN) flow/views.tcl
+
+HANDOFF_SDC = FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(FINAL_ODB) VIEW_SRAMS="$(SRAM_MASTERS)" \
+	$(PNR_RUN) flow/handoff_sdc.tcl
 
 .PHONY: handoff handoff-bad
 
@@ -62,9 +77,10 @@ $(HANDOFF_DIR)/$(TOP)_%.spef: $(FLOW_WORK)/final.done
 # Each file is taken from the commit, so that a change still under way in
 # the work tree never reaches the hand-off. The stamp holds the files'
 # blob ids, so a new commit of one of them, not an edit, redoes the copies.
+# The mode SDCs count too, because the written SDCs are read from them.
 $(HANDOFF_DIR)/copies.stamp: FORCE
 	@mkdir -p $(@D)
-	@blobs=$$(git rev-parse $(addprefix HEAD:,$(HANDOFF_COPIES))) && echo "$$blobs" | scripts/stamp.sh $@ -
+	@blobs=$$(git rev-parse $(addprefix HEAD:,$(HANDOFF_COPIES) $(MODE_SDCS))) && echo "$$blobs" | scripts/stamp.sh $@ -
 
 define handoff_copy
 $(HANDOFF_DIR)/$(notdir $(1)): $(HANDOFF_DIR)/copies.stamp
@@ -99,6 +115,15 @@ $(HANDOFF_DIR)/README.txt: $(FLOW_WORK)/final.done mk/handoff.mk $(HANDOFF_DIR)/
 	  echo "single model, so the parasitics are the same at every corner. Each Liberty"; \
 	  echo "view was written with its own corner's copy."; \
 	  echo ""; \
+	  echo "$(call listed,$(HANDOFF_SDCS)) are the"; \
+	  echo "constraints of each mode at each corner, each written from the final layout"; \
+	  echo "in a session of its own corner. Each port delay is a plain number from the"; \
+	  echo "clock edge at clk, the budget plus the clock arrival at that corner at the"; \
+	  echo "register nearest the mean arrival. The clock arrives earlier at the faster"; \
+	  echo "corners, so an SDC holds at its own corner only. Read MODE_ss.sdc"; \
+	  echo "with $(TOP)_ss.lib, MODE_tt.sdc with $(TOP)_tt.lib and MODE_ff.sdc with"; \
+	  echo "$(TOP)_ff.lib, one corner in each timer session. The SDCs source no file."; \
+	  echo ""; \
 	  echo "pdn.tcl is the power grid script of the layout. bumps_two_rows.toml and"; \
 	  echo "bumps_one_row.toml are the IR feed points on the M9 straps under the bumps,"; \
 	  echo "for two rows and for one row of bumps over the outline, and"; \
@@ -125,6 +150,31 @@ $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_WORK)/final.done flow/views.tcl $(VIEWS_SDC)
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------
+# Constraints of each mode
+# ------------------------------------------------------------------
+
+# The committed SDC is read, as for the copies. The port report beside
+# each SDC is the layout's, which the check compares its own session
+# against.
+$(HANDOFF_LOG)/committed/%.sdc: $(HANDOFF_DIR)/copies.stamp
+	@mkdir -p $(@D)
+	@git diff --quiet HEAD -- constraints/$*.sdc || echo "handoff: constraints/$*.sdc has changes in the work tree, the committed file is read"
+	git show HEAD:constraints/$*.sdc > $@.tmp
+	mv $@.tmp $@
+
+# One session for each corner, as for the Liberty views
+define handoff_sdc
+$(HANDOFF_DIR)/$(1)_$(2).sdc: $(FLOW_WORK)/final.done flow/handoff_sdc.tcl $(HANDOFF_LOG)/committed/$(1).sdc \
+		$(HANDOFF_DIR)/$(TOP)_$(2).spef
+	VIEW_CORNER=$(2) MODE_SDC=$(HANDOFF_LOG)/committed/$(1).sdc SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
+	  SDC_FILE=$$@.tmp DELAY_FILE=$(HANDOFF_LOG)/$(1)_$(2)_ports.txt \
+	  $$(HANDOFF_SDC) > $(HANDOFF_LOG)/$(1)_$(2)_sdc.log 2>&1 || { tail -n 20 $(HANDOFF_LOG)/$(1)_$(2)_sdc.log; exit 1; }
+	mv $$@.tmp $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+# ------------------------------------------------------------------
 # Check of the views against the layout
 # ------------------------------------------------------------------
 
@@ -134,6 +184,10 @@ check_views = python3 scripts/check_views.py --def $(FINAL_DEF) --lef $1/$(TOP).
 	$(foreach corner,$(VIEW_CORNERS),--$(corner) $1/$(TOP)_$(corner).lib --$(corner)-spef $1/$(TOP)_$(corner).spef) \
 	--bumps $1/bumps_two_rows.toml --grid-script $1/pdn.tcl \
 	--copies $(addprefix $1/,$(notdir $(HANDOFF_COPIES))) \
+	--sdc $(addprefix $1/,$(HANDOFF_SDCS)) \
+	--sdc-times $(addprefix $(HANDOFF_LOG)/,$(HANDOFF_SDCS:.sdc=_ports.txt)) \
+	$(foreach corner,$(VIEW_CORNERS),--$(corner)-kit $(call kit_libs,$(corner))) \
+	--sdc-hidden $(SIGNOFF_HOME) --sdc-cache $(HANDOFF_LOG)/sdc_reads \
 	--empty-cells $(SRAM_MASTERS) --power-layer M9 --pin-clearance 0.1 \
 	--scan-flops 'SDF*' --plain-flops 'DFF*' \
 	--no-arcs scan_en --setup-only rst_n \

@@ -11,7 +11,10 @@ import gzip
 import hashlib
 import os
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import bump_sources
@@ -781,6 +784,193 @@ def check_copies(report, paths):
                   f"{len(paths) - len(missing)} of {len(paths)}", "missing " + " ".join(missing))
 
 
+# ------------------------------------------------------------------
+# SDC: read without the sign-off helper, port delays as on the layout
+# ------------------------------------------------------------------
+
+# The session reads the SDC between the two markers, and then reports the
+# arrival at each input and the required time at each output without the
+# pessimism removal, as the layout session did. An output that no path
+# reaches in the mode has no required time here, though the router gives it
+# one, and an input held by case analysis has no arrival there, though it
+# has here. Both are marked unreached and left out of the comparison.
+SDC_SESSION = r"""
+set hidden $::env(HIDDEN)
+if {[llength [glob -nocomplain -directory $hidden *]] > 0} {
+  puts "Error: $hidden is reachable"
+  exit 1
+}
+suppress_msg 1212
+foreach lib $::env(LIBERTY) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN)
+
+puts "sdc: begin"
+if {[catch {read_sdc $::env(SDC)} message]} {
+  puts "Error: $message"
+}
+puts "sdc: end"
+
+set sta_crpr_enabled 0
+set clocks {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clocks [get_full_name $source]
+  }
+}
+set stream [open $::env(REPORT) w]
+foreach port [lsort [lmap port [all_inputs] {get_full_name $port}]] {
+  if {$port in $clocks} {
+    continue
+  }
+  with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
+  puts $stream "input $port [join [split [string trim $text] \n] { | }]"
+}
+foreach port [lsort [lmap port [all_outputs] {get_full_name $port}]] {
+  with_output_to_variable text [list report_arrival -digits 3 [get_ports $port]]
+  if {![regexp {[rf] -?[0-9]} $text]} {
+    puts $stream "output $port unreached"
+    continue
+  }
+  with_output_to_variable text [list report_required -digits 3 [get_ports $port]]
+  puts $stream "output $port [join [split [string trim $text] \n] { | }]"
+}
+close $stream
+"""
+
+PORT_TIMES = re.compile(r"\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)")
+
+
+def read_port_times(path):
+    """{port: {(kind, clock, edge): (rise min, rise max, fall min, fall max)}} of the clocked entries"""
+    ports = {}
+    with open_text(path) as stream:
+        for line in stream:
+            words = line.strip().split(None, 2)
+            if len(words) < 2:
+                continue
+            kind, port = words[:2]
+            if words[2:] == ["unreached"]:
+                ports[port] = None
+                continue
+            times = {}
+            for clock, edge, *values in PORT_TIMES.findall(words[2] if len(words) > 2 else ""):
+                if "---" not in values:
+                    times[(kind, clock, edge)] = tuple(float(value) for value in values)
+            ports[port] = times
+    if not ports:
+        raise Unreadable(f"{path}: no ports")
+    return ports
+
+
+def sdc_session(sdc, netlist, libraries, design, hidden, cache):
+    """Log and port report of a timer session that reads the SDC with the hidden folder out of reach"""
+    digest = hashlib.sha256(SDC_SESSION.encode())
+    for path in (sdc, netlist):
+        with open(path, "rb") as stream:
+            digest.update(hashlib.sha256(stream.read()).digest())
+    digest.update(" ".join([design, hidden, *libraries]).encode())
+    key = digest.hexdigest()[:20]
+    if cache:
+        log_path = os.path.join(cache, f"{key}.log")
+        report_path = os.path.join(cache, f"{key}.txt")
+        if os.path.isfile(log_path) and os.path.isfile(report_path):
+            with open(log_path) as stream:
+                return stream.read(), report_path
+
+    if not shutil.which("sta") or not shutil.which("unshare"):
+        raise Unreadable("sta or unshare is not on PATH")
+    work = tempfile.mkdtemp(prefix="check_sdc.")
+    script = os.path.join(work, "read.tcl")
+    report_path = os.path.join(work, "ports.txt")
+    with open(script, "w") as stream:
+        stream.write(SDC_SESSION)
+    environment = dict(os.environ, HIDDEN=hidden, LIBERTY=" ".join(libraries), NETLIST=os.path.abspath(netlist),
+                       DESIGN=design, SDC=os.path.abspath(sdc), REPORT=report_path)
+    # A private mount namespace lays an empty folder over the helper's.
+    command = ["unshare", "-rm", "sh", "-c", 'mount -t tmpfs none "$0" && exec sta -no_init -no_splash -exit "$1"',
+               hidden, script]
+    result = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    log = result.stdout
+    if result.returncode != 0 or not os.path.isfile(report_path):
+        shutil.rmtree(work, ignore_errors=True)
+        raise Unreadable(f"timer session on {sdc} ended with {result.returncode}: "
+                         + " ".join(log.strip().splitlines()[-3:]))
+    if cache:
+        os.makedirs(cache, exist_ok=True)
+        shutil.copy(report_path, os.path.join(cache, f"{key}.txt"))
+        with open(os.path.join(cache, f"{key}.log"), "w") as stream:
+            stream.write(log)
+        report_path = os.path.join(cache, f"{key}.txt")
+    return log, report_path
+
+
+def sdc_mode_corner(path):
+    match = re.fullmatch(r"(\w+)_(" + "|".join(CORNERS) + r")\.sdc", os.path.basename(path))
+    if not match:
+        raise Unreadable(f"{path}: not named MODE_CORNER.sdc")
+    return match.group(1), match.group(2)
+
+
+def check_sdc(report, path, layout_times, netlist, liberty, design, hidden, cache):
+    mode, corner = sdc_mode_corner(path)
+    libraries = liberty[corner]
+    mode = f"{mode} {corner}"
+    with open_text(path) as stream:
+        text = stream.read()
+    commands = [line for line in text.splitlines() if not line.lstrip().startswith("#")]
+    sourced = [line.strip() for line in commands if re.search(r"(^|[\s;\[{])source\s", line)]
+    report.result(not sourced, f"{mode} sdc sources nothing", f"{len(sourced)} source lines", " | ".join(sourced[:2]))
+    named = [line.strip() for line in text.splitlines() if hidden.rstrip("/") in line]
+    report.result(not named, f"{mode} sdc names no helper folder", f"{len(named)} lines name {hidden}",
+                  " | ".join(named[:2]))
+
+    log, report_path = sdc_session(path, netlist, libraries, design, hidden, cache)
+    inside = log.split("sdc: begin", 1)[-1].split("sdc: end", 1)[0] if "sdc: end" in log else log
+    messages = [line.strip() for line in inside.splitlines() if re.match(r"\s*(Warning|Error)", line)]
+    report.result("sdc: end" in log and not messages, f"{mode} sdc reads cleanly", f"{len(messages)} messages",
+                  " | ".join(messages[:3]))
+
+    expected = read_port_times(layout_times)
+    found = read_port_times(report_path)
+    differ = []
+    unreached = 0
+    for port, times in sorted(expected.items()):
+        if times is None or (port in found and found[port] is None):
+            unreached += 1
+            continue
+        seen = found.get(port)
+        if seen is None or times is None or set(seen) != set(times) or any(
+                abs(first - second) > 0.01 for key in times for first, second in zip(times[key], seen[key])):
+            differ.append(port)
+    timed = sum(1 for times in expected.values() if times)
+    report.result(timed > 0 and not differ and len(found) == len(expected), f"{mode} sdc port delays",
+                  f"{len(expected) - len(differ) - unreached} of {len(expected)} ports as on the layout"
+                  f" ({unreached} unreached)", " ".join(differ[:6]))
+
+
+def check_sdc_inputs(report, options):
+    """Every mode needs an SDC at every corner, and every corner its kit Liberty."""
+    found = {}
+    for path in options.sdc:
+        match = re.fullmatch(r"(\w+)_(\w+)\.sdc", os.path.basename(path))
+        if match:
+            corners = found.setdefault(match.group(1), set())
+            if os.path.isfile(path):
+                corners.add(match.group(2))
+    missing = [f"{mode}_{corner}.sdc" for mode in sorted(found) for corner in CORNERS if corner not in found[mode]]
+    report.result(found and not missing and len(options.sdc) == len(options.sdc_times), "sdc every mode and corner",
+                  f"{len(options.sdc)} SDCs of {len(found)} modes, {len(options.sdc_times)} port reports",
+                  " ".join(missing[:6]))
+    for corner in CORNERS:
+        libraries = getattr(options, f"{corner}_kit")
+        absent = [path for path in libraries if not os.path.isfile(path)]
+        report.result(libraries and not absent, f"{corner} sdc kit liberty", f"{len(libraries)} files",
+                      " ".join(absent[:3]))
+
+
 def arcs(pin, clock, kinds):
     return [timing for timing in pin.find("timing")
             if timing.attributes.get("related_pin") == clock
@@ -934,6 +1124,16 @@ def main():
         parser.add_argument(f"--{corner}-spef", required=True, metavar="SPEF")
     parser.add_argument("--copies", nargs="*", default=[], metavar="FILE",
                         help="files copied into the hand-off folder")
+    parser.add_argument("--sdc", nargs="*", default=[], metavar="FILE",
+                        help="written SDC of each mode and corner, named MODE_CORNER.sdc")
+    parser.add_argument("--sdc-times", nargs="*", default=[], metavar="FILE",
+                        help="port times of each SDC from the layout session, in the order of --sdc")
+    for corner in CORNERS:
+        parser.add_argument(f"--{corner}-kit", nargs="*", default=[], metavar="LIB",
+                            help=f"kit Liberty files that the {corner} SDCs are read with")
+    parser.add_argument("--sdc-hidden", default="/opt/signoff", metavar="DIR",
+                        help="folder out of reach while an SDC is read")
+    parser.add_argument("--sdc-cache", metavar="DIR", help="timer sessions kept by their inputs")
     parser.add_argument("--empty-cells", nargs="+", required=True, metavar="CELL",
                         help="masters that stand as empty cells in the GDS")
     parser.add_argument("--power-layer", default="M9")
@@ -972,6 +1172,11 @@ def main():
         guarded(report, check_spef, {corner: getattr(options, f"{corner}_spef") for corner in CORNERS},
                 layout, expected)
         check_copies(report, options.copies)
+        check_sdc_inputs(report, options)
+        kit = {corner: getattr(options, f"{corner}_kit") for corner in CORNERS}
+        for path, times in zip(options.sdc, options.sdc_times):
+            guarded(report, check_sdc, path, times, options.verilog, kit, layout.design,
+                    options.sdc_hidden, options.sdc_cache)
         check_timing(report, options, layout)
 
     if report.failed:

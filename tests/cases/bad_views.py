@@ -18,7 +18,8 @@ CORNERS = ("ss", "tt", "ff")
 FILES = ([f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", "README.txt"]
          + [f"{TOP}_{corner}.lib" for corner in CORNERS]
          + [f"{TOP}_{corner}.spef" for corner in CORNERS]
-         + ["func.sdc", "shift.sdc", "pdn.tcl", "bumps_two_rows.toml", "bumps_one_row.toml", "bump_sources.py"])
+         + [f"{mode}_{corner}.sdc" for mode in ("func", "shift") for corner in CORNERS]
+         + ["pdn.tcl", "bumps_two_rows.toml", "bumps_one_row.toml", "bump_sources.py"])
 
 
 class Views:
@@ -385,6 +386,40 @@ def grid_script_not_the_layout(views):
     return "grid script M9 straps"
 
 
+# ------------------------------------------------------------------
+# SDC faults
+# ------------------------------------------------------------------
+
+def sdc_sources_helper(views):
+    # The port budgets of the project's own SDC, back in the written one
+    views["func_tt.sdc"] = views["func_tt.sdc"] + "source /opt/signoff/sdc.tcl\n"
+    return "func tt sdc sources nothing"
+
+
+def sdc_delay_changed(views):
+    # One input 10 ps later than the layout gives
+    views["shift_ff.sdc"] = re.sub(r"^(set_input_delay )([-\d.]+)( .* -max .*\[get_ports \{hdr_valid\}\])$",
+                                   lambda match: f"{match.group(1)}{float(match.group(2)) + 10:.4f}{match.group(3)}",
+                                   views["shift_ff.sdc"], count=1, flags=re.M)
+    return "shift ff sdc port delays"
+
+
+def sdc_slow_delays_at_fast(views):
+    # The SS delays under the FF name, as when one file served every corner
+    views["func_ff.sdc"] = views["func_ss.sdc"]
+    return "func ff sdc port delays"
+
+
+def sdc_unknown_port(views):
+    views["func_ss.sdc"] = views["func_ss.sdc"] + "set_load 4 [get_ports hdr_spare]\n"
+    return "func ss sdc reads cleanly"
+
+
+def sdc_corner_missing(views):
+    views.remove("shift_tt.sdc")
+    return "sdc every mode and corner"
+
+
 def copy_missing(views):
     views.remove("bumps_one_row.toml")
     return "hand-off copies present"
@@ -397,7 +432,8 @@ CASES = [fast_as_slow, fast_slow_output, lib_turned_pin, lib_no_setup, lib_no_ho
          lef_whole_die_obstruction, lef_open_signal_layer, lef_blocked_grid_layer,
          gds_renamed_top, gds_emptied_cell, readme_without_sram_note,
          spef_missing_port, spef_cut_short, spef_other_extraction,
-         grid_script_not_the_layout, copy_missing]
+         grid_script_not_the_layout, copy_missing,
+         sdc_sources_helper, sdc_delay_changed, sdc_slow_delays_at_fast, sdc_unknown_port, sdc_corner_missing]
 
 
 def main():
