@@ -171,7 +171,9 @@ each copy on its last beat (the second beat of a tunneled copy). A queue is
 busy while its count is not zero, while a copy to it was granted in the
 previous cycle, and in the cycle of a grant. The slot of a key stops at 3,
 so the fifth and later copies of a lane's share of more than four rows have
-slot 3. The simulation checks that no count falls below zero or reaches 64,
+slot 3. Each entry keeps its row's queue decoded beside the row, so that
+the key look-up of the sort is an AND and an OR tree. The simulation checks
+that no count falls below zero or reaches 64,
 and that every count is zero while all lanes are idle and no issue register
 is valid.
 
@@ -271,25 +273,28 @@ header every two cycles. A row is freed when its header has been read, so the
 
 The 256 waiting descriptors are held in flip-flops, with one clock gate for
 each entry. Their 16,384 flops are the largest group of cells in the block,
-41% of the 39,617 flops of the synthesized design (synthesis of commit
-f8c914b). The synthesized sizes of the RTL since the freeze are given in the
+41% of the 40,065 flops of the synthesized design (synthesis of commit
+f06c709). The synthesized sizes of the RTL since the freeze are given in the
 following table.
 
-=================  ======  ======  ==============================================
-RTL commit         Flops   Cells   Change
-=================  ======  ======  ==============================================
-907935c (run R5)   36,209  88,426  frozen RTL
-d5de0ad            37,205  91,942  two spare places in each lane's front
-8179346            39,512  99,255  row order of section 3.2, four header slots
-f8c914b            39,617  99,590  free packets in row order, key slot held at 3
-=================  ======  ======  ==============================================
+=================  ======  =======  ==============================================
+RTL commit         Flops   Cells    Change
+=================  ======  =======  ==============================================
+907935c (run R5)   36,209  88,426   frozen RTL
+d5de0ad            37,205  91,942   two spare places in each lane's front
+8179346            39,512  99,255   row order of section 3.2, four header slots
+f8c914b            39,617  99,590   free packets in row order, key slot held at 3
+316ba59            39,681  100,000  row-order keys in a register for each lane
+f06c709            40,065  99,677   queue of each entry kept decoded for the sort
+=================  ======  =======  ==============================================
 
 The spare places add 332 flops, two clock gates and two 165-bit 2:1
 multiplexers to a lane. The row order adds a fourth header slot of 512 flops
 to each lane, a fourth row of 102 bits to each of the two entry buffers of
 each lane, and 159 flops for the ranks of the rows, the last copy of each
 queue and their control. The free flags, the counts of copies in the lanes
-and the held key slots add 105 flops more.
+and the held key slots add 105 flops more, the keys held for each lane 64,
+and the decoded queue of each entry 384.
 
 The kit's SRAM views are typical only. Every figure here that rests on their
 timing is an estimate.
