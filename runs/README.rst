@@ -29,14 +29,22 @@ T5     working   clock tree           -          -          -         -         
 R10    5a07c8e   GDS                  +23.1      0.0        +12.5 ps  820         0      50.6%, four-place lane front
 R11    05452c1   GDS                  +37.1      0.0        +10.8 ps  1181        0      50.1%, setup margins
 R12    6983ac2   GDS                  +37.1      0.0        +10.8 ps  1181        0      R11 with the new grid
-R13    1917b3b   GDS                  +37.2      0.0        +9.5 ps   404         0      52.0%, row-order lanes, trial
+R13    1917b3b   GDS                  +37.2      0.0        +9.5 ps   404         0      52.3%, row-order lanes, trial
+R14    5e28206   GDS                  +29.9      0.0        +12.0 ps  190         0      row order in main, port nets
+R15    f8c914b   GDS                  -8.2       -0.008     +11.8 ps  2787        0      free packets in row order
+R16    316ba59   GDS                  +14.7      0.0        +12.1 ps  356         0      keys in registers
+R17    working   GDS                  +11.3      0.0        +12.3 ps  625         0      entry queue decoded, trial
+R18    working   GDS                  +35.4      0.0        +12.1 ps  732         0      port nets alone, target 35 ps
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 Trials T1 to T5 ran the flow's working tree on R9's netlist, and R10 to R12
 the RTL with the lane front of four places (d5de0ad). R12 was made from a
 clean checkout by the closing sign-off run. R13 ran the RTL of the row-order
-trial (branch ``row-order``) from a clean checkout of commit 1917b3b, and is
-not in main.
+trial (branch ``row-order``) from a clean checkout of commit 1917b3b. Its RTL
+came into main at commit 7228654, and R14 to R16 ran it and its fixes in
+the main build. R17 and R18 ran the RTL and flow changes of commits f06c709
+and 88aff5f on trial branches before those commits. In R15 the overflow is
+that of global routing and the TNS is the flow's final figure.
 
 R2 ran on netlists of the RTL before the commits that shortened its long
 paths, so its figures are those of the working tree at the time and are not
@@ -63,6 +71,11 @@ The records are:
 * ``timing_audit.rst``: the timing audit of func at SS, step by step.
 * ``rate_lane_moving.rst``: the attempts on the rate of queues that move
   between lanes, and the bound that holds it open.
+* ``synth_area_1_1.rst``: synthesized cells, flops and area by unit for the
+  RTL of releases 1.0 and 1.1, and where the added area goes.
+* ``layout_r14_r19.rst`` (R14 to R19): the row-order lanes in the frozen
+  outline, the port buffers kept through repair, the sort paths and the
+  routed repair's target, and the cells against R12.
 * ``ir_grid.rst``: the drop by layer at the strip's ends, and the grid
   change of commit 6983ac2, judged on R9's DEF with the grid rebuilt.
 
@@ -81,7 +94,43 @@ The sign-off runs of the routed layout are excerpted in these files:
 * ``signoff_r12.txt``: the closing run of layout R12 from a clean checkout
   of commit 6983ac2, ``make signoff RECORD=1``, which wrote ``signoff.csv``.
 * ``signoff_r13.txt``: the run of trial R13 from a clean checkout of
-  commit 1917b3b, which is not in main.
+  commit 1917b3b.
 * ``release_1.0.txt``: the release runs of commit 1983a43 on layout R12,
   ``make signoff`` and ``make release`` side by side in one clean checkout,
   with the one-row IR case and the hand-off checks.
+
+Make targets
+============
+
+The runs are made with the targets of the Makefile, given in the following
+table.
+
+==============================  ====================================================================
+Target                          Result
+==============================  ====================================================================
+``make test``                   the bench's runs on the RTL in the simulator
+``make synth``                  synthesized netlist and cell report in ``build/synth/``
+``make place``                  floorplan, grid, scan and global placement in ``build/flow/``
+``make check-place``            frozen core, aspect and scan targets held against the placed design
+``make place-detail``           timing repair and detailed placement
+``make cts``, ``route``,        clock tree, routing, filler cells, GDS and final report
+``final``
+``make check-layout``           outline, SLVT share, insertion, skew and port-register spread on the
+                                routed design
+``make scan-sim``,              scan shift and four-state reset simulations of netlists
+``reset-sim``
+``make handoff``                GDS, LEF, Liberty and SDC at SS, TT and FF, netlist, SPEF, grid script
+                                and bump files in ``build/handoff/``, checked
+``make handoff-bad``            damaged copies of the views, each rejected by the view check
+``make signoff``                the flow, the project's checks, the sign-off command and the one-row
+                                IR case
+``make release``                the sign-off command with its release bars on the same routed block
+``make equiv``,                 equivalence of the synthesized and placed netlists with the RTL
+``equiv-place``
+``make early``                  early sign-off on the placed design
+``make signoff-quick``          sign-off groups lock, design, bench, coverage and mutants
+``make model``, ``model-bad``   the two protocol models and their seeded faults
+``make rate-model``,            the rate models of the copy lanes against the RTL's rates, and the
+``rate-study``                  study of row orders
+``make ci``                     everything that CI runs (``.ci/run``)
+==============================  ====================================================================
