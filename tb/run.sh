@@ -45,6 +45,8 @@ runs=(
   "+test=sweep"
   "+test=alternate"
   "+test=order"
+  "+test=key"
+  "+test=free"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=backlog"

@@ -616,6 +616,10 @@ module tb_barinas_mre;
   // read both rows while it is still two behind the head. Lane l + 1 is
   // stopped with a copy of the first packet, because a packet that starts
   // in an idle block may issue in row order.
+  //
+  // The cases run four times. Each case takes five places of the ring of
+  // four, so every lane sees its third packet in every place and both
+  // entry buffers.
   localparam int ORDER_HOLD  = 60;
   localparam int ORDER_QUEUE = 4;
 
@@ -642,10 +646,12 @@ module tb_barinas_mre;
     tick(50);
 
     sorted = 0;
-    for (int l = 0; l < LANES; l++) begin
+    for (int c = 0; c < 4 * LANES; c++) begin
+      int    l;
       int    base;
       int    queues [$];
       string order;
+      l = c % LANES;
 
       // Queue 4 filled, no credit left
       manager.set_drain(ORDER_QUEUE, 0, 1);
@@ -685,10 +691,149 @@ module tb_barinas_mre;
       if (queues.size() == 2 && queues[0] == 1 && queues[1] == 2)
         sorted++;
       else
-        bench_fail($sformatf("lane %0d hands off the third packet's copies to queues%s, expected 1 2 by key",
-                             l, order));
+        bench_fail($sformatf("case %0d: lane %0d hands off the third packet's copies to queues%s, expected 1 2 by key",
+                             c, l, order));
     end
     figure_int("key_order_cases", sorted);
+  endtask
+
+  // A copy to queue 1 from lane l + d, then back to back a packet that puts
+  // queue 1 in row 0 and queue 5 in row 1 of lane l. Queue 5 has had no
+  // copy since the reset, so its key is 0. The key of queue 1 is 0 for
+  // d = 0, a tie that row order breaks, and 1 otherwise. The second packet
+  // shares queue 1 with the first, so it is sorted.
+  task automatic test_key();
+    logic [127:0] entries [$];
+    int           sorted;
+    ample_credits();
+    bring_up();
+    gen.write_tables_base(8);
+    for (int l = 0; l < LANES; l++) begin
+      entries = '{gen.random_entry(1, 0)};
+      gen.define_group(l + 1, 10 + l, 1, l, entries);
+      entries = '{gen.random_entry(1, 0), gen.random_entry(6, 0),
+                  gen.random_entry(7, 0), gen.random_entry(5, 0)};
+      gen.define_group(l + 4, 20 + 4 * l, 4, l, entries);
+    end
+    wait_idle(3000);
+
+    sorted = 0;
+    for (int l = 0; l < LANES; l++) begin
+      for (int d = 0; d < LANES; d++) begin
+        int    base;
+        int    queues [$];
+        string order;
+
+        // Keys of every queue back to 0
+        reset_block(10);
+        tick(10);
+
+        board.handed.delete();
+        board.keep_handed = 1'b1;
+        base = board.packets;
+        gen.send_random_data((l + d) % LANES + 1);
+        gen.send_random_data(l + 4);
+        wait_idle(300);
+        board.keep_handed = 1'b0;
+
+        order = "";
+        foreach (board.handed[i]) begin
+          if (board.handed[i].packet == base + 1 && board.handed[i].lane == l) begin
+            queues.push_back(board.handed[i].queue);
+            order = {order, $sformatf(" %0d", board.handed[i].queue)};
+          end
+        end
+        if (queues.size() == 2 && queues[0] == (d == 0 ? 1 : 5) && queues[1] == (d == 0 ? 5 : 1))
+          sorted++;
+        else
+          bench_fail($sformatf("lane %0d, queue 1 last on lane %0d: second packet's copies to queues%s, expected %s by key",
+                               l, (l + d) % LANES, order, d == 0 ? "1 5" : "5 1"));
+      end
+    end
+    figure_int("last_copy_key_cases", sorted);
+  endtask
+
+  // A free packet issues in row order in every lane, also in a lane that
+  // has not started when another lane takes the packet's first copy. In
+  // lane h, row 0 goes to queue 12, which has no credit, and row 1 to
+  // queue 13, whose key is lower. The earlier group leaves queue 13 in
+  // slot 0 and queue 12 in slot 1 of lane h.
+  //
+  // One to four single copies to queue 14 before the free packet move it
+  // through every place of the ring.
+  localparam int FREE_QUEUE = 12;
+
+  task automatic test_free();
+    logic [127:0] entries [$];
+    int           in_order;
+    ample_credits();
+    manager.set_capacity(FREE_QUEUE, 2);
+    bring_up();
+    gen.write_tables_base(8);
+    entries = '{gen.random_entry(FREE_QUEUE, 0)};
+    gen.define_group(1, 10, 1, 0, entries);
+    entries = '{gen.random_entry(14, 0)};
+    gen.define_group(2, 11, 1, 0, entries);
+    for (int h = 0; h < LANES; h++) begin
+      entries = '{gen.random_entry(13, 0), gen.random_entry(14, 0),
+                  gen.random_entry(15, 0), gen.random_entry(FREE_QUEUE, 0)};
+      gen.define_group(h + 3, 20 + 2 * h, 4, h, entries);
+      entries.delete();
+      for (int k = 0; k < 12; k++)
+        entries.push_back(gen.random_entry(k == h ? FREE_QUEUE : (k == h + 3 ? 13 : k), 0));
+      gen.define_group(h + 6, 30 + 4 * h, 12, 0, entries);
+    end
+    wait_idle(3000);
+
+    in_order = 0;
+    for (int h = 0; h < LANES; h++) begin
+      for (int pad = 1; pad <= 4; pad++) begin
+        int    base;
+        bit    kept;
+        int    last_row [LANES];
+        string rows;
+
+        // Keys back to 0, then queue 12 filled with no credit left
+        reset_block(10);
+        tick(10);
+        manager.set_drain(FREE_QUEUE, 0, 1);
+        gen.send_random_data(h + 3);
+        repeat (pad)
+          gen.send_random_data(2);
+        gen.send_random_data(1);
+        wait_idle(300);
+
+        board.handed.delete();
+        board.keep_handed = 1'b1;
+        base = board.packets;
+        gen.send_random_data(h + 6);
+        wait_accepted(base + 1, 50);
+        tick(3 * FIRST_COPY_LIMIT);
+        manager.set_drain(FREE_QUEUE, 100, 64);
+        wait_idle(300);
+        board.keep_handed = 1'b0;
+
+        kept = 1'b1;
+        rows = "";
+        for (int l = 0; l < LANES; l++)
+          last_row[l] = -1;
+        foreach (board.handed[i]) begin
+          if (board.handed[i].packet != base)
+            continue;
+          if (board.handed[i].lane == h)
+            rows = {rows, $sformatf(" %0d", board.handed[i].row)};
+          if (board.handed[i].row <= last_row[board.handed[i].lane])
+            kept = 1'b0;
+          last_row[board.handed[i].lane] = board.handed[i].row;
+        end
+        if (kept)
+          in_order++;
+        else
+          bench_fail($sformatf("free packet with queue %0d held on lane %0d, %0d packets before it since the reset: lane %0d hands off edit rows%s, expected row order",
+                               FREE_QUEUE, h, pad + 2, h, rows));
+      end
+    end
+    figure_int("free_row_order_cases", in_order);
   endtask
 
   // ================================================================
@@ -1148,6 +1293,8 @@ module tb_barinas_mre;
       "sweep":      test_sweep();
       "alternate":  test_alternate();
       "order":      test_order();
+      "key":        test_key();
+      "free":       test_free();
       "random":     test_random();
       "backlog":    test_backlog();
       "config":     test_config();
