@@ -245,26 +245,23 @@ the block has no clock mux. The two clocks must never run together, and the
 controller must stop ``clk`` while it changes from one to the other.
 
 The block's tree starts at the ``clk`` pin. Its insertion delay at each corner
-is given in the following table, for layout R12 of commit 6983ac2. The
-check-layout figures are from ``make check-layout`` in the closing sign-off
-run, and the sign-off figures from the timing reports of that run's r12
-(``build/signoff/barinas_mre/timing/func/``). Both take each arrival midway
-between the early and late arrival. The mean arrival is that of the
-sign-off's reference flop, which is the flop nearest the mean.
+is given in the following table, for layout R19 of release 1.1 (commit
+6451cea), from ``make check-layout`` in the release run. The mean arrival is
+that of all flops, and the port registers are held within 30 ps of their own
+mean.
 
-======  =====================  =====================  ============  ==============  ===============
-Corner  Flops, check-layout    Flops, sign-off        Mean arrival  Port registers  SRAM clock pins
-        (R12)                  (r12)                  (r12)         off their mean  (R12)
-                                                                    (R12)
-======  =====================  =====================  ============  ==============  ===============
-SS      322 to 359 ps          323 to 360 ps          336 ps        13.6 ps         148 to 355 ps
-TT      not run                242 to 275 ps          254 ps        not run         not run
-FF      198 to 227 ps          197 to 229 ps          209 ps        17.8 ps         98 to 230 ps
-======  =====================  =====================  ============  ==============  ===============
+======  =====================  ============  ==============  ===============
+Corner  Flops                  Mean arrival  Port registers  SRAM clock pins
+                                             off their mean
+======  =====================  ============  ==============  ===============
+SS      367 to 438 ps          394 ps        28.9 ps         254 to 368 ps
+FF      215 to 278 ps          235 ps        27.0 ps         163 to 238 ps
+======  =====================  ============  ==============  ===============
 
-The check-layout script runs at SS and FF only, so the TT figures come from
-the sign-off's reports alone. The skew across all flops is 36.5 ps at SS and
-29.6 ps at FF (check-layout, R12). Each SRAM has a clock buffer of its own,
+The check-layout script runs at SS and FF only. The skew across all flops
+is 70.4 ps at SS and 63.0 ps at FF in R19, against 36.5 and 29.6 ps in
+layout R12 of release 1.0. Lane 0's port registers are clocked up to 28 ps
+after the others, within the 30 ps window. Each SRAM has a clock buffer of its own,
 fed from the net of the tree that leaves its paths the most margin
 (``runs/closure_t1_r12.rst``), so most SRAM clock pins lie ahead of the
 flops. Only the block's own paths reach the SRAMs. The top level balances its
@@ -274,23 +271,24 @@ clock tree path arcs.
 5. Hold margin
 ==============
 
-The block's hold slack in the sign-off run r12 (layout R12, commit 6983ac2)
-is given in the following table. Shift mode has the same worst paths and
-figures.
+The block's hold slack in the release run of release 1.1 (layout R19,
+commit 6451cea) is given in the following table. Shift mode has the same
+worst paths and figures.
 
 ======  ==========  ==================================================================
 Corner  Hold slack  Worst path
 ======  ==========  ==================================================================
-FF      +10.3 ps    ``u_lane[2].u_copy_lane.rotate[213]`` to the scan input of
-                    ``rotate[214]``
-TT      +17.2 ps    the same path
-SS      +22.4 ps    ``u_header_store.g_bank[0].u_sram.u_macro`` to the data input of
-                    ``u_copy_scheduler.stage_q[0][408]``
+FF      +10.1 ps    ``hdr_desc[36]`` to the data input of
+                    ``u_input_stage.desc_q[36]``
+TT      +19.8 ps    ``u_copy_scheduler.g_fetch[2].u_edit_fetch.head_place[1]`` to
+                    ``g_buffer[1].taken_q[0]`` of the same edit fetch
+SS      +28.8 ps    ``u_edit_bank[1].u_bank.u_sram.u_macro`` to an entry register of
+                    edit fetch 1
 ======  ==========  ==================================================================
 
 When a chip is timed flat, with the block's netlist and parasitics read into
 the top, hold inside a block is expected to read 4 to 6 ps worse than in the
-block's own run. At +10.3 ps at FF the block keeps 4.3 to 6.3 ps of hold
+block's own run. At +10.1 ps at FF the block keeps 4.1 to 6.1 ps of hold
 after that loss. The block has not been timed flat.
 
 6. Reset
@@ -328,11 +326,11 @@ lane may be stalled on its own.
 =======
 
 The block has 32 scan chains, from ``scan_in[c]`` on the north edge to
-``scan_out[c]`` on the south edge. They hold the 37,205 flops in chains of
-1,162 or 1,163 (layout R12, commit 6983ac2), so one load takes about 11.6 us
-at the 100 MHz shift clock. Chains 0 to 20 invert the shifted data, and
-chains 21 to 31 do not. The scan shift simulation of R12's routed netlist,
-in the closing sign-off run, shifts a pattern through every chain.
+``scan_out[c]`` on the south edge. They hold the 40,065 flops in chains of
+1,252 or 1,253 (layout R19, commit 6451cea), so one load takes about
+12.5 us at the 100 MHz shift clock. Chain 0 inverts the shifted data, and
+chains 1 to 31 do not. The scan shift simulation of R19's routed netlist,
+in the release run, shifts a pattern through every chain.
 
 ``scan_en`` is high in shift, with the shift clock on ``clk``, and must be
 held low in functional mode. It also opens every clock gate, so every flop
@@ -358,20 +356,23 @@ one at some others. The top-level owner must confirm the array's offset
 against the block's outline. Only the planned offset and the single row at
 y = 25 um have been run.
 
-The IR runs of layout R12 give the figures in the following table, at the
-peak workload's power of 125.4 mW at TT. Details and maps are in
-``doc/ir_report.rst``.
+The IR runs of layout R19 (release 1.1) give the figures in the following
+table, at the peak workload's power of 127.4 mW at TT. Layout R12 of
+release 1.0 gave 1.93% and 1.87% with two rows and 3.72% and 3.30% with one
+row. ``doc/ir_report.rst`` has the details.
 
-====================  ===========  ========  ==============  ===============  ===============  =======
-Case                  Run          Commit    Bumps a rail    VDD drop         VSS drop         Limit
-====================  ===========  ========  ==============  ===============  ===============  =======
-two rows (planned)    r12          6983ac2   12              1.93%, 13.5 mV   1.87%, 13.1 mV   2.4%
-one row at y = 25 um  r12_one_row  6983ac2   6               3.72%, 26.0 mV   3.30%, 23.1 mV   2.4%
-====================  ===========  ========  ==============  ===============  ===============  =======
+====================  ================  ========  ==============  ===============  ===============  =======
+Case                  Run               Commit    Bumps a rail    VDD drop         VSS drop         Limit
+====================  ================  ========  ==============  ===============  ===============  =======
+two rows (planned)    release 1.1       6451cea   12              1.80%, 12.6 mV   1.71%, 11.9 mV   2.4%
+one row at y = 25 um  release 1.1, one  6451cea   6               3.86%, 27.0 mV   3.17%, 22.2 mV   2.4%
+                      row
+====================  ================  ========  ==============  ===============  ===============  =======
 
 The one-row case still exceeds the limit on both rails after the grid change
-of 6983ac2, with the worst drop in the eastern half of the strip, at lane
-2's tunnel bank on VDD and beside edit bank 2 on VSS. The planned offset,
+of 6983ac2. In R12 the worst drop lay in the eastern half of the strip, at
+lane 2's tunnel bank on VDD and beside edit bank 2 on VSS; its place in R19
+was not read. The planned offset,
 with two rows of bumps over the outline, therefore remains a condition of
 integration and must be kept at the top level.
 
@@ -382,17 +383,17 @@ feed points on M9 to the cell and macro pins. The package and the bumps are
 outside that limit and belong to the chip's own budget.
 
 =================  ======================================  ===========  ==============
-Level              Path                                    Share        Used (r12)
+Level              Path                                    Share        Used (R19)
 =================  ======================================  ===========  ==============
-block grid         M9 feed points to cell and macro pins   2.4%         1.93% (VDD)
+block grid         M9 feed points to cell and macro pins   2.4%         1.80% (VDD)
 chip top level     none, the bumps stand over the outline  0            none
 package and bumps  outside the on-die limit                chip budget  not analysed
 =================  ======================================  ===========  ==============
 
-The block leaves 0.47% of the limit unused in run r12, as margin on power
+The block leaves 0.60% of the limit unused in release 1.1, as margin on power
 figures that are estimates (section 10). The top level has no share, so it
 must put no grid of its own between the bumps and the block. If it needs a
-share, that must come out of the block's 0.47%, and the block must then be
+share, that must come out of the block's 0.60%, and the block must then be
 checked again against the smaller bar.
 
 10. SRAM views

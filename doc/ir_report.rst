@@ -8,9 +8,27 @@ the current along the strip and down to the M1 and M2 rails of the cell rows
 (specification 14.2, grid script ``flow/pdn.tcl``). Since commit 6983ac2 the
 M9 straps are 2.0 um wide and the tunnel banks at the strip's ends have a
 grid of their own (``runs/ir_grid.rst``). This report gives the power of the
-peak workload at TT and the static drop that it causes on each rail of the
-layout of record, R12. Every figure comes from the power and IR checks of the
+peak workload at TT and the static drop that it causes on each rail of
+layouts R12 and R19. Every figure comes from the power and IR checks of the
 sign-off command, and each table names the run that made it.
+
+Release 1.1 (layout R19, commit 6451cea) was read in its release run only
+for the figures in the following table, from the power and IR checks of
+``make signoff`` and of its one-row case. The sections after it describe
+R12 of release 1.0, and their breakdowns were not made again for R19.
+
+=========================  ===============  ===============  ===============
+Figure                     R19, two rows    R19, one row     R12, two rows
+=========================  ===============  ===============  ===============
+power at TT                127.45 mW        127.45 mW        125.43 mW
+worst VDD drop             1.80%, 12.6 mV   3.86%, 27.0 mV   1.93%, 13.5 mV
+worst VSS drop             1.71%, 11.9 mV   3.17%, 22.2 mV   1.87%, 13.1 mV
+=========================  ===============  ===============  ===============
+
+With two rows the drop stays within the 2.4% limit and below the block's
+aim of 2.16%. With the single row at y = 25 um it is over the limit on both
+rails, as in R12, so two rows over the outline remain a condition of
+integration.
 
 1. Runs
 =======

@@ -870,15 +870,17 @@ utilization after routing  50.1%, without taps and fillers
 =========================  ======================================
 
 A later change of the RTL must fit this outline, and the floorplan then only
-reports the utilization that the new netlist gives in it. The RTL has
-changed once since the freeze, at commit d5de0ad, which gives each lane's
+reports the utilization that the new netlist gives in it. The RTL first
+changed after the freeze at commit d5de0ad, which gives each lane's
 front two spare places (section 3.3) because alternating groups of 12 whose
 queues move between lanes reached only 2.824 copies a cycle on the frozen
 RTL (section 5). Its netlist has 91,942 cells and 37,205 flops, and layout
 R12 implements it in the frozen outline at 46.68% at the start and 49.7%
 after routing. It changed again at commit 8179346 for the row order of
 section 3.2, whose netlist of 99,255 cells and 39,512 flops starts at
-48.67% in the same outline (layout R14).
+48.67% in the same outline (layout R14), and last at commit f06c709. Its
+netlist of 99,677 cells and 40,065 flops starts at 48.96% and ends at
+52.8% after routing in layout R19 of release 1.1 (``runs/layout_r14_r19.rst``).
 
 11.3 Arrangement
 ----------------

@@ -35,11 +35,13 @@ R15    f8c914b   GDS                  -8.2       -0.008     +11.8 ps  2787      
 R16    316ba59   GDS                  +14.7      0.0        +12.1 ps  356         0      keys in registers
 R17    working   GDS                  +11.3      0.0        +12.3 ps  625         0      entry queue decoded, trial
 R18    working   GDS                  +35.4      0.0        +12.1 ps  732         0      port nets alone, target 35 ps
+R19    6451cea   GDS                  +35.4      0.0        +12.1 ps  725         0      release 1.1, 52.8% routed
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 Trials T1 to T5 ran the flow's working tree on R9's netlist, and R10 to R12
 the RTL with the lane front of four places (d5de0ad). R12 was made from a
-clean checkout by the closing sign-off run. R13 ran the RTL of the row-order
+clean checkout by the closing sign-off run, and R19 by the release run of
+release 1.1. R13 ran the RTL of the row-order
 trial (branch ``row-order``) from a clean checkout of commit 1917b3b. Its RTL
 came into main at commit 7228654, and R14 to R16 ran it and its fixes in
 the main build. R17 and R18 ran the RTL and flow changes of commits f06c709
@@ -98,6 +100,11 @@ The sign-off runs of the routed layout are excerpted in these files:
 * ``release_1.0.txt``: the release runs of commit 1983a43 on layout R12,
   ``make signoff`` and ``make release`` side by side in one clean checkout,
   with the one-row IR case and the hand-off checks.
+* ``release_1.1.txt``: the release runs of commit 6451cea on layout R19, in
+  one clean checkout with the locked limits beside it, which wrote
+  ``signoff.csv``, with the one-row IR case and the hand-off checks.
+* ``routed.png``: the routed layout R19, drawn by ``flow/picture.tcl`` from
+  its DEF and scaled to 1,600 pixels.
 
 Make targets
 ============

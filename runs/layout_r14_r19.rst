@@ -28,6 +28,7 @@ R16    316ba59           +14.7 ps   +12.1 ps  356       3,477     keys in regist
 R17    trial             +11.3 ps   +12.3 ps  625       3,664     entry queue decoded; +11.0 ps at 35 ps
 R18    trial             +35.4 ps   +12.1 ps  732       2,715     R17 with the port nets alone
                                                                   dont_touch, routed target 35 ps
+R19    6451cea           +35.4 ps   +12.1 ps  725       2,715     release 1.1, clean checkout
 =====  ================  =========  ========  ========  ========  ======================================
 
 R17 ran the RTL of commit f06c709 on the flow of commit 3e2d899, which
@@ -78,7 +79,7 @@ flow's final cell report. Hold buffers are counted by the path they serve
 (``scripts/hold_census.py``).
 
 =========================  ========  ========  ========
-Figure                     R12       R16       R18
+Figure                     R12       R16       R18, R19
 =========================  ========  ========  ========
 sequential cells           37,205    39,681    40,065
 clock buffers              2,168     3,477     2,715
@@ -93,5 +94,41 @@ flop data                  1,432     833       1,275
 other                      150       190       236
 =========================  ========  ========  ========
 
-R18 hangs 4,815 hold buffers on the paths to the output ports, against 7 in
-R12. The cause was not found before the release run, and it is left open.
+R18 and R19 hang 4,815 hold buffers on the paths to the output ports,
+against 7 in R12. The port registers of lanes 1 and 2 are clocked up to
+28 ps before those of lane 0 (section 5), which leaves their outputs short
+of hold against the mean arrival; this reading was not checked path by path,
+and the count is left open.
+
+5. Release layout R19
+=====================
+
+R19 was made by ``make signoff RECORD=1`` in a clean checkout of commit
+6451cea, and its final report equals R18's (+35.4 ps and +12.1 ps, the same
+cell counts). Its sign-off figures are given in the following table against
+R12, from the release runs of each (``release_1.1.txt``,
+``release_1.0.txt``).
+
+==================================  ====================  ====================
+Figure                              R12 (release 1.0)     R19 (release 1.1)
+==================================  ====================  ====================
+setup slack at SS                   +36.4 ps              +40.8 ps
+hold slack at FF                    +10.3 ps              +10.1 ps
+cells, without taps and fill        118,268               132,504
+flops                               37,205                40,065
+clock buffers                       2,168                 2,715
+hold buffers                        8,516                 13,200
+flop insertion at SS                322 to 359 ps         367 to 438 ps
+skew at flops, SS and FF            36.5 ps, 29.6 ps      70.4 ps, 63.0 ps
+port registers off their mean       13.6 ps, 17.8 ps      28.9 ps, 27.0 ps
+starting utilization                46.68%                48.96%
+utilization after routing           49.7%                 52.8%
+power at TT                         125.43 mW             127.45 mW
+IR drop, two rows, VDD and VSS      1.93%, 1.87%          1.80%, 1.71%
+IR drop, one row, VDD and VSS       3.72%, 3.30%          3.86%, 3.17%
+==================================  ====================  ====================
+
+The skew at the flops doubled against R12, and the port registers are
+clocked at the edge of their 30 ps window. The tree builder was given the
+same skew bound of 25 ps. The cause was not looked into before the release
+run, and the skew is left open with the output-port hold buffers above.
