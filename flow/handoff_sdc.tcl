@@ -3,7 +3,7 @@
 # One mode's SDC with plain port delays
 # ------------------------------------------------------------------
 
-foreach name {FLOW_HOME DESIGN_DB VIEW_SRAMS VIEW_CORNER SPEF_FILE MODE_SDC SDC_FILE DELAY_FILE} {
+foreach name {FLOW_HOME DESIGN_DB VIEW_LIBS VIEW_CORNER SPEF_FILE MODE_SDC SDC_FILE DELAY_FILE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "handoff_sdc: $name is not given"
     exit 1
@@ -15,28 +15,21 @@ foreach name {FLOW_HOME DESIGN_DB SPEF_FILE MODE_SDC} {
     exit 1
   }
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set mode    [file rootname [file tail $::env(MODE_SDC)]]
 
 # ------------------------------------------------------------------
 # Layout at one corner
 # ------------------------------------------------------------------
 
-# RVT goes first, so its units (ps, fF) hold for the session.
+# The corner's cell views come with RVT first, so that its units (ps, fF)
+# hold for the session.
 set corner [string toupper $::env(VIEW_CORNER)]
 if {$corner ni {SS TT FF}} {
   puts "handoff_sdc: VIEW_CORNER must be SS, TT or FF, not '$corner'"
   exit 1
 }
-foreach vt {RVT LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach master $::env(VIEW_SRAMS) {
-  read_liberty $lib_dir/$master.lib
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
 }
 
 read_db $::env(DESIGN_DB)

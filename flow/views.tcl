@@ -3,7 +3,7 @@
 # LEF abstract or one corner's Liberty view
 # ------------------------------------------------------------------
 
-foreach name {FLOW_HOME DESIGN_DB VIEW_SRAMS} {
+foreach name {FLOW_HOME DESIGN_DB} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "views: $name is not given"
     exit 1
@@ -15,30 +15,21 @@ foreach name {FLOW_HOME DESIGN_DB} {
     exit 1
   }
 }
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # ------------------------------------------------------------------
 # Libraries of the corner
 # ------------------------------------------------------------------
 
-# RVT goes first, so its units (ps, fF) hold for the session.
+# The corner's cell views come with RVT first, so that its units (ps, fF)
+# hold for the session, and the SRAMs' one view serves every corner.
 if {[info exists ::env(LIBERTY_FILE)]} {
   set corner [string toupper $::env(VIEW_CORNER)]
   if {$corner ni {SS TT FF}} {
     puts "views: VIEW_CORNER must be SS, TT or FF, not '$corner'"
     exit 1
   }
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-  }
-
-  # The SRAMs have one view, which serves every corner.
-  foreach master $::env(VIEW_SRAMS) {
-    read_liberty $lib_dir/$master.lib
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
   }
 }
 

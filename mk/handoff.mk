@@ -26,7 +26,8 @@ HANDOFF_MODES := func shift
 HANDOFF_SDCS  := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner).sdc))
 SIGNOFF_HOME  ?= /opt/signoff
 
-# Kit Liberty of one corner, the files that flow/handoff_sdc.tcl reads
+# Kit Liberty of one corner, which the views, the hand-off SDCs and their
+# check read
 upper    = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$1)))
 kit_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
 	AO_$(vt)_$(call upper,$1)_nldm_211120.lib.gz INVBUF_$(vt)_$(call upper,$1)_nldm_220122.lib.gz \
@@ -37,11 +38,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(TOP).gds $(TOP).lef $(TOP).v READ
 	$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
 	$(notdir $(HANDOFF_COPIES)) $(HANDOFF_SDCS))
 
-VIEWS = FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(FINAL_ODB) VIEW_SRAMS="$(SRAM_MASTERS)" \
-	$(PNR_RUN) flow/views.tcl
+VIEWS = FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(FINAL_ODB) $(PNR_RUN) flow/views.tcl
 
-HANDOFF_SDC = FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(FINAL_ODB) VIEW_SRAMS="$(SRAM_MASTERS)" \
-	$(PNR_RUN) flow/handoff_sdc.tcl
+HANDOFF_SDC = FLOW_HOME=$(FLOW_HOME) DESIGN_DB=$(FINAL_ODB) $(PNR_RUN) flow/handoff_sdc.tcl
 
 .PHONY: handoff handoff-bad
 
@@ -145,7 +144,8 @@ $(HANDOFF_DIR)/$(TOP).lef: $(FLOW_WORK)/final.done flow/views.tcl
 # would take the slow clock-to-output and hide hold misses at the top.
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(FLOW_WORK)/final.done flow/views.tcl $(VIEWS_SDC) $(HANDOFF_DIR)/$(TOP)_%.spef
 	@mkdir -p $(HANDOFF_LOG)
-	VIEW_CORNER=$* VIEWS_SDC=$(VIEWS_SDC) SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef LIBERTY_FILE=$@.tmp \
+	VIEW_CORNER=$* VIEW_LIBS="$(call kit_libs,$*)" VIEWS_SDC=$(VIEWS_SDC) \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$*.spef LIBERTY_FILE=$@.tmp \
 	  $(VIEWS) > $(HANDOFF_LOG)/$*.log 2>&1 || { tail -n 20 $(HANDOFF_LOG)/$*.log; exit 1; }
 	mv $@.tmp $@
 
@@ -166,7 +166,8 @@ $(HANDOFF_LOG)/committed/%.sdc: $(HANDOFF_DIR)/copies.stamp
 define handoff_sdc
 $(HANDOFF_DIR)/$(1)_$(2).sdc: $(FLOW_WORK)/final.done flow/handoff_sdc.tcl $(HANDOFF_LOG)/committed/$(1).sdc \
 		$(HANDOFF_DIR)/$(TOP)_$(2).spef
-	VIEW_CORNER=$(2) MODE_SDC=$(HANDOFF_LOG)/committed/$(1).sdc SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
+	VIEW_CORNER=$(2) VIEW_LIBS="$(call kit_libs,$(2))" MODE_SDC=$(HANDOFF_LOG)/committed/$(1).sdc \
+	  SPEF_FILE=$(HANDOFF_DIR)/$(TOP)_$(2).spef \
 	  SDC_FILE=$$@.tmp DELAY_FILE=$(HANDOFF_LOG)/$(1)_$(2)_ports.txt \
 	  $$(HANDOFF_SDC) > $(HANDOFF_LOG)/$(1)_$(2)_sdc.log 2>&1 || { tail -n 20 $(HANDOFF_LOG)/$(1)_$(2)_sdc.log; exit 1; }
 	mv $$@.tmp $$@
