@@ -55,8 +55,6 @@
       "+test=sweep",
       "+test=alternate",
       "+test=order",
-      "+test=key",
-      "+test=free",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backlog",

@@ -45,8 +45,6 @@ runs=(
   "+test=sweep"
   "+test=alternate"
   "+test=order"
-  "+test=key"
-  "+test=free"
   "+test=random +seed=1"
   "+test=random +seed=2"
   "+test=backlog"

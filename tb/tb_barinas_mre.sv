@@ -1292,7 +1292,11 @@ module tb_barinas_mre;
       "latency":    test_latency();
       "sweep":      test_sweep();
       "alternate":  test_alternate();
-      "order":      test_order();
+      "order": begin
+        test_order();
+        test_key();
+        test_free();
+      end
       "key":        test_key();
       "free":       test_free();
       "random":     test_random();
