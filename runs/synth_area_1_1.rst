@@ -173,12 +173,41 @@ utilization after routing, layout check     49.68%        51.86%
 floorplan check of 7228654, 46.0 +- 1.0%    pass          fail
 ==========================================  ============  ============
 
-In the frozen core, a start at 47.0% allows 35,062.3 um2. To pass the
-floorplan check as it stands at 7228654, release 1.1 must place about
-1,250 um2 less than R13 did, which is 83% of the 1,503.3 um2 of scan-mapped
-cells that it adds.
+In the frozen core, a start at 47.0% allows 35,062.3 um2. The floorplan
+check of 7228654 failed R13 for that reason. From commit 5e28206 on, the
+check holds the core to its frozen size and reports the starting
+utilization beside the freeze netlist's 46.0% instead.
 
-7. Not checked
+7. The RTL of the release
+=========================
+
+Three later commits changed the RTL before the release: free packets in
+row order with the copies in the lanes counted for each queue (f8c914b),
+the keys held in a register for each lane (316ba59), and the queue of each
+entry kept decoded for the sort (f06c709). The release commit 6451cea holds
+that RTL, and its synthesis in the release run gives the figures in the
+following table.
+
+=================  ======  ======  ========  ========  =======
+Unit               Cells   Flops   Area      With      Flops
+                                   (um2)     scan      added
+=================  ======  ======  ========  ========  =======
+copy_scheduler     22,019  5,830   3,430.8   3,855.4   +553
+copy_lane, lane 0  15,026  5,539   2,603.0   3,006.7   0
+copy_lane, lane 1  15,626  5,539   2,666.5   3,070.3   0
+copy_lane, lane 2  15,069  5,539   2,619.2   3,022.9   0
+all units          99,677  40,065  18,105.7  21,021.8  +553
+=================  ======  ======  ========  ========  =======
+
+The 553 flops over 7228654 are all in the scheduler's unit: 96 for the
+counts of copies in the lanes, 4 free flags, 6 held key slots and 144 key
+registers in place of 80 flops of seen flags and last lanes and slots, the
+idle flag removed, and 384 for the decoded queues of the entry buffers.
+Against release 1.0 the block adds 2,860 flops and 1,486.7 um2 of cells
+(1,694.9 um2 with scan flops), and its netlist starts at 48.96% of the
+frozen core in layout R19.
+
+8. Not checked
 ==============
 
 The counts are those of the synthesized netlists before placement. The
