@@ -118,7 +118,7 @@ model-bad:
 RATE_SRC := model/rate
 RATE_DIR := $(BUILD)/model/rate
 
-.PHONY: rate-model rate-model-bad rate-study
+.PHONY: rate-model rate-model-bad rate-study rate-sizes
 
 # The cycle model must give the RTL's measured rates
 rate-model:
@@ -141,3 +141,9 @@ rate-study:
 	python3 $(RATE_SRC)/study.py $(RATE_DIR)/study.json > $(RATE_DIR)/study.log
 	python3 $(RATE_SRC)/tables.py $(RATE_DIR)/study.json > $(RATE_DIR)/tables.out
 	python3 $(RATE_SRC)/delay.py > $(RATE_DIR)/delay.out
+
+# Named orders at 6 to 15 copies under each rule, a few minutes on one thread
+rate-sizes:
+	@mkdir -p $(RATE_DIR)
+	cd $(RATE_SRC) && python3 sizes.py > $(abspath $(RATE_DIR))/sizes.out
+	cat $(RATE_DIR)/sizes.out

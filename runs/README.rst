@@ -137,7 +137,7 @@ Target                          Result
 ``make early``                  early sign-off on the placed design
 ``make signoff-quick``          sign-off groups lock, design, bench, coverage and mutants
 ``make model``, ``model-bad``   the two protocol models and their seeded faults
-``make rate-model``,            the rate models of the copy lanes against the RTL's rates, and the
-``rate-study``                  study of row orders
+``make rate-model``,            the rate models of the copy lanes against the RTL's rates, the study
+``rate-study``, ``rate-sizes``  of row orders, and the named orders at 6 to 15 copies
 ``make ci``                     everything that CI runs (``.ci/run``)
 ==============================  ====================================================================

@@ -181,12 +181,37 @@ stuck at 1 in the other-place select of ``edit_fetch.sv`` line 364 (19 of
 20 caught, above the bar of 14). The bench needs a case that catches it
 before the trial can land.
 
-5. Standing
+5. Fifteen copies
+=================
+
+Before the alternate run took groups of 15, the cycle model was run on the
+named orders at every size (``make rate-sizes``, ``model/rate/sizes.py``,
+a few minutes on one thread). At 15 copies a lane's share is five rows, one
+more than an entry buffer holds, so the RTL issues such a share in row
+order, which is the model's ``in order`` rule. The rates of that rule are
+given in the following table, against the row rule with entry buffers deep
+enough for the share.
+
+==============================  ======================  ======================
+Order of B at 15 copies         In order (the RTL)      Row rule, five rows
+==============================  ======================  ======================
+``k``, no queue moves           3.000                   3.000
+next lane in the same row       3.000                   3.000
+``(k + 1) mod N``               3.000                   3.000
+``N - 1 - k``, reverse          2.500                   3.000
+==============================  ======================  ======================
+
+So the alternate run's order reaches 3.0 at 15 without a deeper buffer, and
+the reverse order needs five rows. The RTL of release 1.1 gives the same
+rates: 3.000 for the alternate run at 15, and 2.500 for the reverse order
+on a testbench of its own (specification section 5).
+
+6. Standing
 ===========
 
-With attempt 2 in release 1.0 (layout R12), the release runs give 2.000 at
-6, 2.571 at 9 and 3.000 at 12 copies, each at or above the bound of its
-order, and the goal stays open in ``signoff/pending`` at 2.000. Trial R13
-meets it, and waits on the two faults of section 4. Every other rate of
-the specification is met: 3.000 for groups of six that keep their lanes,
-1.500 for the tunneled workload and a first-copy latency of 10 cycles.
+Release 1.1 (commit 6451cea, layout R19) has the row-order lanes. Its
+alternate run gives 3.000 at 6, 9, 12 and 15 copies, and the goal is met
+in both release runs (``release_1.1.txt``). The reverse order of 15, 32% of
+drawn orders of 15 and 15% of the six-copy orders stay below 3.0, and are
+listed as open in specification section 5. Release 1.0 (layout R12) gave
+2.000, 2.571 and 3.000 at 6, 9 and 12.
