@@ -94,3 +94,38 @@ proc first_stage_flops {block} {
   }
   return $found
 }
+
+# Clock pins of the flops behind the data inputs and ahead of the data
+# outputs, through any logic: {input PINS output PINS}. A flop on both
+# sides counts as neither.
+proc port_register_clock_pins {} {
+  set side  [dict create]
+  set clock [dict create]
+  set inputs  [get_ports {hdr_valid hdr_data[*] hdr_desc[*] cp_ready[*] cr_count[*]}]
+  set outputs [get_ports {hdr_ready cp_valid[*] cp_data[*] cp_desc[*] cr_active}]
+  foreach port $inputs {
+    foreach pin [get_fanout -flat -endpoints_only -from $port] {
+      if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D"} {
+        set cell [get_cells -of_objects $pin]
+        dict lappend side [get_full_name $cell] input
+        dict set clock [get_full_name $cell] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      }
+    }
+  }
+  foreach port $outputs {
+    foreach pin [get_fanin -flat -startpoints_only -to $port] {
+      if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "CLK"} {
+        dict lappend side [get_full_name [get_cells -of_objects $pin]] output
+        dict set clock [get_full_name [get_cells -of_objects $pin]] $pin
+      }
+    }
+  }
+  set found [dict create input {} output {}]
+  dict for {cell sides} $side {
+    set sides [lsort -unique $sides]
+    if {[llength $sides] == 1} {
+      dict lappend found [lindex $sides 0] {*}[dict get $clock $cell]
+    }
+  }
+  return $found
+}

@@ -63,3 +63,30 @@ check-layout-bad:
 	$(call bad_layout_case,no_spef,CORNER=fast LAYOUT_SPEF=$(BAD_LAYOUT_DIR)/missing.spef,"cannot read")
 	$(call bad_layout_case,cut_spef,CORNER=fast LAYOUT_SPEF=$(BAD_LAYOUT_DIR)/layout_cut.spef,"parasitics")
 	$(call bad_layout_case,estimated,CORNER=fast PARASITICS=placement,"parasitics")
+
+# ------------------------------------------------------------------
+# Clock and hold figures for the run records
+# ------------------------------------------------------------------
+
+# Arrivals at the flops by place and by port side, the tree's buffers and
+# leaves at SS and FF, sample hold paths by class at FF, and the hold
+# buffers by class. These are figures, not checks: the scripts stop on a
+# missing input or report, and judge nothing.
+CLOCK_REPORT_DIR := $(BUILD)/clock_report
+
+.PHONY: clock-report
+
+clock-report: THREADS = $(LAYOUT_CHECK_THREADS)
+clock-report: final
+	rm -rf $(CLOCK_REPORT_DIR)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	for corner in slow fast; do \
+	  CORNER=$$corner LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+	    HOLD_SAMPLES=$$([ $$corner = fast ] && echo 3 || echo 0) REPORT_DIR=$(CLOCK_REPORT_DIR) \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) -log $(CLOCK_REPORT_DIR)/$$corner.log scripts/clock_report.tcl \
+	    || exit 1; \
+	done
+	python3 scripts/hold_paths.py $(CLOCK_REPORT_DIR)/fast.hold_paths.rpt > $(CLOCK_REPORT_DIR)/hold_paths.txt
+	python3 scripts/hold_census.py $(FINAL_V) > $(CLOCK_REPORT_DIR)/census.txt
+	cat $(CLOCK_REPORT_DIR)/slow.summary.txt $(CLOCK_REPORT_DIR)/fast.summary.txt \
+	  $(CLOCK_REPORT_DIR)/census.txt $(CLOCK_REPORT_DIR)/hold_paths.txt
