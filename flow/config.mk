@@ -96,6 +96,15 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 
+# Port registers' clock offsets from the flops' mean in ps, inputs and
+# outputs (cts_pre.tcl); empty for none.
+export PORT_REGISTER_OFFSETS ?=
+
+# The flow's repair at global route is replaced by grt_post.tcl, which
+# repairs limits and setup but not hold (the reasons are given there).
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+
 # Hold is repaired to a small margin over the estimated wires, and the
 # routed design is repaired again on extracted ones. The routed margin
 # covers the 4 to 6 ps by which the chip's flat timing reads a block's hold

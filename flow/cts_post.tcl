@@ -148,6 +148,23 @@ proc scan_successor {net} {
   return {}
 }
 
+# Clock arrival at a leaf net's driver, midway between early and late, on
+# wires estimated from placement
+estimate_parasitics -placement
+proc leaf_arrival {net} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} {
+    error "leaf net [$net getName] has no driver"
+  }
+  set pin   [sta::db_to_sta_pin $driver]
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {$late eq "" || $early eq "" || $late eq "INF" || $early eq "-INF"} {
+    error "leaf net [$net getName] has no clock arrival"
+  }
+  return [expr {($late + $early) / 2.0}]
+}
+
 set links_before 0
 set links_after  0
 set stitched     0
@@ -210,12 +227,23 @@ for {set c 0} {[$block findBTerm "scan_in\[$c\]"] ne "NULL"} {incr c} {
     set last  $light
   }
 
+  # Leaves are taken latest first by their estimated clock arrival, so that
+  # a link between two leaves launches from the later one and captures on
+  # the earlier one, and the skew it crosses adds to its hold margin.
   set groups [dict create]
   foreach flop [lrange $chain 0 end-1] {
     set leaf [[[$flop findITerm CLK] getNet] getName]
     dict lappend groups $leaf $flop
   }
-  set ordered [concat {*}[dict values $groups] [list $last]]
+  set ranked {}
+  foreach leaf [dict keys $groups] {
+    lappend ranked [list [leaf_arrival [$block findNet $leaf]] $leaf]
+  }
+  set ordered {}
+  foreach entry [lsort -real -decreasing -index 0 $ranked] {
+    lappend ordered {*}[dict get $groups [lindex $entry 1]]
+  }
+  lappend ordered $last
   if {[llength $ordered] != [llength $chain]} {
     error "scan chain $c lost flops while ordering by leaf"
   }
@@ -274,6 +302,12 @@ puts "cts_post: $c chains, links across leaves $links_before before and $links_a
 # The flow has dropped SDC_FILE by now, so the source SDC is read again under
 # the name given by the flow settings, after the tree is marked as built.
 set ::clock_tree_built 1
+if {[info exists ::env(PORT_REGISTER_OFFSETS)] && $::env(PORT_REGISTER_OFFSETS) ne ""} {
+  # The tree now holds the port registers' offsets, so the latencies asked
+  # for in cts_pre.tcl go, and those pins are timed by the tree again.
+  set port_pins [port_register_clock_pins]
+  unset_clock_latency [concat [dict get $port_pins input] [dict get $port_pins output]]
+}
 read_sdc $::env(SOURCE_SDC)
 set_propagated_clock [all_clocks]
 
@@ -327,6 +361,11 @@ proc parent_net {driver} {
   return [[$inst findITerm A] getNet]
 }
 
+# With POST_CTS_EXTRACTION_RULES = 1, the estimates from here on follow the
+# extraction rules, for the SRAM clock taps and the repair below.
+if {[info exists ::env(POST_CTS_EXTRACTION_RULES)] && $::env(POST_CTS_EXTRACTION_RULES)} {
+  set_extraction_rules_file $::env(RCX_RULES)
+}
 estimate_parasitics -placement
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 foreach entry [[odb::dbStringProperty_find $block sram_clock_pins] getValue] {
