@@ -10,16 +10,6 @@
 
 set_propagated_clock [all_clocks]
 
-# With CLOCK_TRIM_EARLY set (ps), the routed tree's early leaves, and with
-# CLOCK_TRIM_LATE its late ones, are trimmed first (flow/clock_trim.tcl),
-# and the touched nets routed again with the flow's own router arguments.
-if {[info exists ::env(CLOCK_TRIM_EARLY)] && $::env(CLOCK_TRIM_EARLY) ne ""} {
-  source $::env(CLOCK_TRIM_SCRIPT)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set late_limit [expr {[info exists ::env(CLOCK_TRIM_LATE)] ? $::env(CLOCK_TRIM_LATE) : ""}]
-  clock_trim $::env(CLOCK_TRIM_EARLY) $late_limit $::all_args
-}
-
 repair_routed_timing \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -setup_margin $::env(ROUTE_SETUP_MARGIN) \
