@@ -127,7 +127,7 @@ place-detail: $(FLOW_WORK)/detail.done
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trunk.tcl flow/netlist.tcl
-ROUTE_INPUTS := $(PNR_ROUTE_HOOK) flow/grt_post.tcl flow/clock_trim.tcl
+ROUTE_INPUTS := $(PNR_ROUTE_HOOK) flow/grt_post.tcl
 FINAL_INPUTS := flow/final_pre.tcl flow/port_check.tcl
 
 FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
