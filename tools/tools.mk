@@ -40,9 +40,8 @@ PNR_VERSION   = $(PNR) --version
 
 # Clock tree builder options. The flow's CTS_ARGS takes the place of its
 # own list, so the buffer list is repeated here. Without a skew bound the
-# tree builder spends skew on timing. Latencies asked for at port registers
-# are built as skew.
-PNR_CTS_ARGS  = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -clone_clock_gates -latency_as_skew
+# tree builder spends skew on timing.
+PNR_CTS_ARGS  = -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} -max_skew 25 -clone_clock_gates
 
 # Hook after detailed routing: repair on extracted wires, with the router's
 # own command (tools/route_repair.tcl)
