@@ -39,33 +39,6 @@ odb::dbStringProperty_create $block sram_clock_pins $hung
 puts "cts_pre: [llength $hung] SRAM clock pins taken off the clock net"
 
 # ------------------------------------------------------------------
-# Port registers clocked apart from the mean
-# ------------------------------------------------------------------
-
-# The port budgets count from the flops' mean arrival. An input path has
-# hundreds of ps of setup slack at SS and little hold margin at FF, where
-# the early derate of the reference register and the late derate of the
-# capture register both count against it; an output path likewise. With
-# PORT_REGISTER_OFFSETS = "IN OUT" (ps), the registers that an input port
-# reaches are asked for IN ps of latency and those that reach an output port
-# OUT ps, and the tree builder builds these as skew (-latency_as_skew in the
-# tree's options). cts_post.tcl removes the latencies once the tree stands.
-if {[info exists ::env(PORT_REGISTER_OFFSETS)] && $::env(PORT_REGISTER_OFFSETS) ne ""} {
-  source [file join [file dirname [info script]] netlist.tcl]
-  lassign $::env(PORT_REGISTER_OFFSETS) input_offset output_offset
-  set port_pins [port_register_clock_pins]
-  set input_pins  [dict get $port_pins input]
-  set output_pins [dict get $port_pins output]
-  if {[llength $input_pins] == 0 || [llength $output_pins] == 0} {
-    error "no port registers found"
-  }
-  set_clock_latency $input_offset  $input_pins
-  set_clock_latency $output_offset $output_pins
-  puts "cts_pre: [llength $input_pins] input-port registers asked $input_offset ps,\
-    [llength $output_pins] output-port registers asked $output_offset ps"
-}
-
-# ------------------------------------------------------------------
 # Trunk
 # ------------------------------------------------------------------
 
