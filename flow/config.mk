@@ -96,11 +96,6 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 
-# Port registers' clock arrival targets in ps from the flops' mean at SS,
-# input-port registers first (cts_post.tcl, specification section 9);
-# empty for none.
-export PORT_REGISTER_TARGETS ?= -8 4
-
 # The flow's repair at global route is replaced by grt_post.tcl, which
 # repairs limits and setup but not hold (the reasons are given there).
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -111,162 +111,6 @@ foreach entry [$property getValue] {
 }
 
 # ------------------------------------------------------------------
-# Port registers moved toward their arrival targets
-# ------------------------------------------------------------------
-
-# The port budgets count from the flops' mean arrival, and the port paths
-# have hundreds of ps of setup slack at SS but little hold margin at FF
-# (specification section 9). An input-port register clocked after the mean
-# needs hold buffers on its input path, and one clocked before it none; an
-# output-port register likewise wants to be clocked at or after the mean.
-# PORT_REGISTER_TARGETS gives the target of each side in ps from the flops'
-# mean late arrival at SS on estimated wires, inputs first ("-8 4"); empty
-# for none.
-#
-# The tree builder balances every leaf alike, so a port register lies where
-# its leaf happens to fall. Here the port registers of each leaf are taken
-# as a group, and the group stays on its leaf or moves to a clock buffer of
-# its own, at the group's centre, fed from the leaf net (one buffer level
-# later) or from the net ahead of the leaf's parent buffer (one level
-# earlier), whichever brings the group's mean arrival nearest its target. A
-# level is read on the tree as the group's arrival less that at the input
-# of its leaf buffer. A group moves only within its branch, never past a
-# clock gate or an inverter, so that every register keeps its gate.
-proc pin_late_arrival {iterm} {
-  set arrival [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-    error "no clock arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return $arrival
-}
-
-# The clock input of a tree buffer, inverter or clock gate
-proc driver_clock_input {driver} {
-  set inst [$driver getInst]
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "no clock input on [$inst getName]"
-}
-
-# The net ahead of a tree buffer. A walk up the tree stops at anything else,
-# so that no register is taken past a clock gate or an inverter.
-proc parent_net {driver} {
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} {
-    return NULL
-  }
-  return [[$inst findITerm A] getNet]
-}
-
-proc mean_of {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-set port_targets [expr {[info exists ::env(PORT_REGISTER_TARGETS)] ? $::env(PORT_REGISTER_TARGETS) : ""}]
-if {$port_targets ne ""} {
-  lassign $port_targets input_target output_target
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-
-  set flop_arrivals {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      lappend flop_arrivals [pin_late_arrival [$inst findITerm CLK]]
-    }
-  }
-  set flop_mean [mean_of $flop_arrivals]
-
-  set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-  set port_pins  [port_register_clock_pins]
-  set taps 0
-  foreach {side target} [list input $input_target output $output_target] {
-    set goal   [expr {$flop_mean + $target}]
-    set groups [dict create]
-    foreach pin [dict get $port_pins $side] {
-      set iterm [sta::sta_to_db_pin $pin]
-      dict lappend groups [[$iterm getNet] getName] $iterm
-    }
-    set moved [dict create stay 0 later 0 earlier 0]
-    set before {}
-    foreach iterms [dict values $groups] {
-      foreach iterm $iterms {
-        lappend before [expr {[pin_late_arrival $iterm] - $flop_mean}]
-      }
-    }
-    dict for {leaf_name iterms} $groups {
-      set leaf   [$block findNet $leaf_name]
-      set driver [net_driver $leaf]
-      if {$driver eq "NULL"} {
-        error "leaf net $leaf_name has no driver"
-      }
-      set now   [mean_of [lmap iterm $iterms {pin_late_arrival $iterm}]]
-      set level [expr {$now - [pin_late_arrival [driver_clock_input $driver]]}]
-
-      # Candidates: {kind net arrival}
-      set candidates [list [list stay $leaf $now] [list later $leaf [expr {$now + $level}]]]
-      set parent [parent_net $driver]
-      if {$parent ne "NULL"} {
-        set parent_driver [net_driver $parent]
-        if {$parent_driver ne "NULL"} {
-          set grand [parent_net $parent_driver]
-          if {$grand ne "NULL"} {
-            set step [expr {[pin_late_arrival [driver_clock_input $driver]] \
-              - [pin_late_arrival [driver_clock_input $parent_driver]]}]
-            lappend candidates [list earlier $grand [expr {$now - $step}]]
-          }
-        }
-      }
-      set best {}
-      foreach candidate $candidates {
-        set miss [expr {abs([lindex $candidate 2] - $goal)}]
-        if {$best eq {} || $miss < [lindex $best 0]} {
-          set best [list $miss {*}$candidate]
-        }
-      }
-      lassign $best miss kind net arrival
-      dict incr moved $kind
-      if {$kind eq "stay"} {
-        continue
-      }
-
-      set sum_x 0
-      set sum_y 0
-      foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-      }
-      set count  [llength $iterms]
-      set buffer [odb::dbInst_create $block $tap_master "port_tap_${side}_$taps"]
-      set output [odb::dbNet_create $block "port_tap_${side}_${taps}_clk"]
-      incr taps
-      $output setSigType CLOCK
-      $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $buffer setPlacementStatus PLACED
-      [$buffer findITerm Y] connect $output
-      [$buffer findITerm A] connect $net
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    estimate_parasitics -placement
-    set after {}
-    foreach pin [dict get $port_pins $side] {
-      lappend after [expr {[pin_late_arrival [sta::sta_to_db_pin $pin]] - $flop_mean}]
-    }
-    puts [format "cts_post: %s-port registers, target %+.0f ps from the mean %.1f ps: %d leaves stay, %d a level later, %d a level earlier; off the mean %+.1f to %+.1f ps before, %+.1f to %+.1f ps after" \
-      $side $target $flop_mean [dict get $moved stay] [dict get $moved later] [dict get $moved earlier] \
-      [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
-      [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
-  }
-}
-
-# ------------------------------------------------------------------
 # Scan order by clock leaf
 # ------------------------------------------------------------------
 
@@ -501,11 +345,22 @@ proc clock_arrival {iterm} {
   get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
 }
 
-# With POST_CTS_EXTRACTION_RULES = 1, the estimates from here on follow the
-# extraction rules, for the SRAM clock taps and the repair below.
-if {[info exists ::env(POST_CTS_EXTRACTION_RULES)] && $::env(POST_CTS_EXTRACTION_RULES)} {
-  set_extraction_rules_file $::env(RCX_RULES)
+# The net ahead of a tree buffer. A walk up the tree stops at anything else,
+# so that no register is taken past a clock gate or an inverter.
+proc parent_net {driver} {
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  return [[$inst findITerm A] getNet]
 }
+
+# From here on, wires are estimated with the extraction rules that will
+# time the routed layout, for the SRAM clock taps and the repair below. With
+# the platform's wire values instead (trial R24), the SRAM taps were chosen
+# on arrivals that routing did not give, and the SRAM paths took 1,456 hold
+# buffers against 473 in trial R30.
+set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 foreach entry [[odb::dbStringProperty_find $block sram_clock_pins] getValue] {

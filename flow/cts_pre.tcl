@@ -5,13 +5,8 @@
 
 set block [ord::get_db_block]
 
-# Clock tree wires are priced on M5. With CTS_EXTRACTION_RULES = 1 the
-# estimates follow the extraction rules instead, as routed wires will be
-# extracted.
+# Clock tree wires are priced on M5
 set_wire_rc -clock -layer M5
-if {[info exists ::env(CTS_EXTRACTION_RULES)] && $::env(CTS_EXTRACTION_RULES)} {
-  set_extraction_rules_file $::env(RCX_RULES)
-}
 
 # ------------------------------------------------------------------
 # SRAM clock pins
