@@ -99,6 +99,23 @@ ir-one-row: final
 	if [ $$status -gt 1 ]; then echo "ir-one-row: the sign-off run ended with exit $$status"; exit 1; fi
 	$(call ONE_ROW_FIGURE,$(ONE_ROW_OUT))
 
+# The two-row cases at other offsets of the bump array (IR_OFFSET_CASES in
+# mk/power.mk), each judged against the limit by its own run: a failed drop
+# item fails the target as well as a crash or a missing figure.
+IR_CASE_OUT = $(BUILD)/signoff/ir_$(1)
+
+.PHONY: ir-offsets
+ir-offsets: $(addprefix ir-case-,$(IR_OFFSET_CASES))
+
+ir-case-%: final
+	rm -f $(call IR_CASE_OUT,$*)/report.json
+	status=0; \
+	signoff run $(CONFIG) -D bumps=$* -j $(SIGNOFF_JOBS) --only power,ir --out $(call IR_CASE_OUT,$*) \
+	  || status=$$?; \
+	if [ $$status -gt 1 ]; then echo "ir-case-$*: the sign-off run ended with exit $$status"; exit 1; fi
+	python3 scripts/report_figure.py --require power --require ir \
+	  $(call IR_CASE_OUT,$*)/report.json ir_drop_pct ir_drop_mv
+
 # The figure check must pass the good report and fail each damaged one
 # with its own message.
 BAD_REPORTS := $(BUILD)/signoff/bad_reports

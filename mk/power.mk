@@ -6,6 +6,13 @@
 POWER_DIR    := $(BUILD)/power_check
 BUMP_SOURCES := python3 scripts/bump_sources.py
 
+# Two rows of the bump array at offsets other than the planned one
+# (specification 14.2): rows at y = 17 and 67 um and at y = 59 and 109 um,
+# the two extremes of the two-row offsets, and the array shifted in x so
+# that the strip's west end lies 59.9 um from the first bump of each rail,
+# at the planned rows and at each extreme.
+IR_OFFSET_CASES := two_rows_y17 two_rows_y59 two_rows_x10 two_rows_x10_y17 two_rows_x10_y59
+
 .PHONY: bump-sources bump-sources-bad
 
 # ------------------------------------------------------------------
@@ -19,8 +26,19 @@ bump-sources: floorplan
 	  --out $(POWER_DIR)/bumps_two_rows.toml $(FLOORPLAN_DEF)
 	$(BUMP_SOURCES) --rows 25 --bumps-per-rail 6 \
 	  --out $(POWER_DIR)/bumps_one_row.toml $(FLOORPLAN_DEF)
-	diff -u signoff/bumps_two_rows.toml $(POWER_DIR)/bumps_two_rows.toml
-	diff -u signoff/bumps_one_row.toml $(POWER_DIR)/bumps_one_row.toml
+	$(BUMP_SOURCES) --first 25 17 --bumps-per-rail 12 \
+	  --out $(POWER_DIR)/bumps_two_rows_y17.toml $(FLOORPLAN_DEF)
+	$(BUMP_SOURCES) --first 25 59 --bumps-per-rail 12 \
+	  --out $(POWER_DIR)/bumps_two_rows_y59.toml $(FLOORPLAN_DEF)
+	$(BUMP_SOURCES) --first 9.9 25 --bumps-per-rail 11 \
+	  --out $(POWER_DIR)/bumps_two_rows_x10.toml $(FLOORPLAN_DEF)
+	$(BUMP_SOURCES) --first 9.9 17 --bumps-per-rail 11 \
+	  --out $(POWER_DIR)/bumps_two_rows_x10_y17.toml $(FLOORPLAN_DEF)
+	$(BUMP_SOURCES) --first 9.9 59 --bumps-per-rail 11 \
+	  --out $(POWER_DIR)/bumps_two_rows_x10_y59.toml $(FLOORPLAN_DEF)
+	for case in two_rows one_row $(IR_OFFSET_CASES); do \
+	  diff -u signoff/bumps_$$case.toml $(POWER_DIR)/bumps_$$case.toml || exit 1; \
+	done
 
 # ------------------------------------------------------------------
 # Cases the generator must reject
