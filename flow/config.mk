@@ -101,10 +101,12 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 
-# Hold is repaired to a small margin over the estimated wires, and the
-# routed design is repaired again on extracted ones. The routed margin
-# covers the 4 to 6 ps by which the chip's flat timing reads a block's hold
-# worse than the block's own sign-off.
+# Hold is repaired once, after detailed routing, on extracted wires: the
+# repairs after the tree and after global routing fix setup only
+# (cts_post.tcl, grt_post.tcl). The routed margin covers the 4 to 6 ps by
+# which the chip's flat timing reads a block's hold worse than the block's
+# own sign-off. HOLD_SLACK_MARGIN would serve a hold repair before routing,
+# which the flow no longer runs.
 export HOLD_SLACK_MARGIN  = 4
 export ROUTE_HOLD_MARGIN  = 8
 

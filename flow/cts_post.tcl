@@ -355,12 +355,6 @@ proc parent_net {driver} {
   return [[$inst findITerm A] getNet]
 }
 
-# From here on, wires are estimated with the extraction rules that will
-# time the routed layout, for the SRAM clock taps and the repair below. With
-# the platform's wire values instead (trial R24), the SRAM taps were chosen
-# on arrivals that routing did not give, and the SRAM paths took 1,456 hold
-# buffers against 473 in trial R30.
-set_extraction_rules_file $::env(RCX_RULES)
 estimate_parasitics -placement
 set buffer_master [[ord::get_db] findMaster $sram_buffer]
 foreach entry [[odb::dbStringProperty_find $block sram_clock_pins] getValue] {
@@ -421,9 +415,19 @@ global_connect
 
 # The port nets keep the dont_touch marks of placement (port_buffers.tcl),
 # so repair leaves each port its lone buffer.
+#
+# Setup only: hold is repaired once, after detailed routing, on extracted
+# wires (tools/route_repair.tcl). On wires estimated from placement the
+# input-port registers read up to 69 ps late where the routed tree clocks
+# them 16 ps late, and a hold repair here gave their sample paths 5 or 6
+# buffers and 30 to 46 ps of routed hold slack where 8 ps would do (trial
+# R24). Trial R37 against
+# R24: 4,215 hold buffers against 6,332, 1,613 on input-port paths against
+# 2,697, and the port registers within 13.8 ps of their mean against
+# 18.6 ps.
 
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max

@@ -9,8 +9,8 @@
 # extracted, and the repair put in 7,165 hold buffers against that picture.
 # Wires estimated from global routing are still the best guide to setup,
 # which lost 110 ps against placement there, so limits and setup are
-# repaired as the flow would, and hold is left to the tree's step and the
-# repair on extracted wires after detailed routing.
+# repaired as the flow would, and hold is left to the repair on extracted
+# wires after detailed routing.
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
