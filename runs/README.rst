@@ -36,6 +36,27 @@ R16    316ba59   GDS                  +14.7      0.0        +12.1 ps  356       
 R17    working   GDS                  +11.3      0.0        +12.3 ps  625         0      entry queue decoded, trial
 R18    working   GDS                  +35.4      0.0        +12.1 ps  732         0      port nets alone, target 35 ps
 R19    6451cea   GDS                  +35.4      0.0        +12.1 ps  725         0      release 1.1, 52.8% routed
+R20    working   GDS                  -104       -          -         -           -      no repair at global route
+R21    working   GDS                  -339       -          -         -           -      port latencies as skew
+R22    working   GDS                  +25.6      0.0        -         3904        -      tree by extraction rules
+R23    working   GDS                  +35.9      0.0        -         2856        -      scan leaves latest first
+R24    4bee32e   GDS                  +29.7      0.0        +12.7 ps  3797        0      three tree buffer sizes
+R25    working   GDS                  -          -          -         -           -      routed trim, skew 126 ps
+R26    working   GDS                  -          -          -         -           -      routed trim, skew 63.6 ps
+R27    working   GDS                  +12.1      -          -         -           -      latencies and trim
+R28    working   GDS                  +28.3      -          -         4154        -      full global reroute
+R29    4bee32e   GDS                  +11.9      0.0        +14.2 ps  5807        0      latencies as skew
+R30    4bee32e   GDS                  +37.0      0.0        +12.7 ps  3409        0      taps by extraction rules
+R31    4bee32e   GDS                  +1.3       0.0        +14.5 ps  3065        0      tree by extraction rules
+R32    23f6287   GDS                  +23.2      0.0        +12.7 ps  3144        0      port taps, estimates
+R33    23f6287   GDS                  +23.4      0.0        +12.7 ps  3150        0      port taps, estimates
+R34    23f6287   GDS                  +17.7      0.0        +12.9 ps  3272        0      port taps, estimates
+R35    aa201c9   GDS                  +37.0      0.0        +12.7 ps  3409        0      R30 again, clean checkout
+R36    working   GDS                  +28.6      0.0        +12.6 ps  3666        0      hold after routing only
+R37    working   GDS                  +25.9      0.0        +12.9 ps  3210        0      R24, hold after routing only
+R38    ec27624   GDS                  +25.9      0.0        +12.9 ps  3210        0      1.2 candidate, 51.9% routed
+R39    eb000ed   GDS                  -11.8      -          +12.3 ps  3640        0      port gates in 48s, trial
+R40    eb000ed   GDS                  +16.0      -          +13.7 ps  4605        0      port gates in 160s, trial
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 Trials T1 to T5 ran the flow's working tree on R9's netlist, and R10 to R12
@@ -46,7 +67,16 @@ trial (branch ``row-order``) from a clean checkout of commit 1917b3b. Its RTL
 came into main at commit 7228654, and R14 to R16 ran it and its fixes in
 the main build. R17 and R18 ran the RTL and flow changes of commits f06c709
 and 88aff5f on trial branches before those commits. In R15 the overflow is
-that of global routing and the TNS is the flow's final figure.
+that of global routing and the TNS is the flow's final figure. R20 to R38
+rebuild the release 1.1 netlist with changes to the clock tree, the scan
+order and the repairs; R20 to R28 ran working trees of commit 83ae80d and
+R36 and R37 working trees of commit 2f71c27, and R39 and R40 the option
+of commit eb000ed, with the options that
+``layout_r20_r40.rst`` gives. From R20 on, overflow is counted after the
+first global route's last pass, before the repair that follows it (R19:
+934 on that count). R38 was made from a clean checkout by ``make signoff
+RECORD=1``; it passes sign-off but misses the block's setup margin, so
+release 1.1 stays the release of record.
 
 R2 ran on netlists of the RTL before the commits that shortened its long
 paths, so its figures are those of the working tree at the time and are not
@@ -80,6 +110,11 @@ The records are:
   routed repair's target, and the cells against R12.
 * ``ir_grid.rst``: the drop by layer at the strip's ends, and the grid
   change of commit 6983ac2, judged on R9's DEF with the grid rebuilt.
+* ``clock_r19.rst``: the clock tree and hold buffers of R19 read at their
+  causes, against R12.
+* ``layout_r20_r40.rst`` (R20 to R40): the clock tree, scan order and hold
+  repair tried for release 1.2, with cells, buffers by class, insertion,
+  skew, port registers and power for R19 and each run.
 
 From R6 on, setup and hold are the flow's final report on extracted wires
 with propagated clocks, DRC is the detailed router's count, and overflow is
@@ -103,6 +138,9 @@ The sign-off runs of the routed layout are excerpted in these files:
 * ``release_1.1.txt``: the release runs of commit 6451cea on layout R19, in
   one clean checkout with the locked limits beside it, which wrote
   ``signoff.csv``, with the one-row IR case and the hand-off checks.
+* ``signoff_r38.txt``: the sign-off run of the release 1.2 candidate R38
+  from a clean checkout of commit ec27624, with the IR cases at other
+  offsets of the bump array.
 * ``routed.png``: the routed layout R19, drawn by ``flow/picture.tcl`` from
   its DEF and scaled to 1,600 pixels.
 
@@ -131,6 +169,10 @@ Target                          Result
 ``make handoff-bad``            damaged copies of the views, each rejected by the view check
 ``make signoff``                the flow, the project's checks, the sign-off command and the one-row
                                 IR case
+``make ir-offsets``             the power and IR checks with two bump rows at the other offsets of
+                                the array (five cases), each against the 2.4% limit
+``make clock-report``           clock arrivals by place and port side, tree buffers and leaves, sample
+                                hold paths by class, and hold buffers by class, at SS and FF
 ``make release``                the sign-off command with its release bars on the same routed block
 ``make equiv``,                 equivalence of the synthesized and placed netlists with the RTL
 ``equiv-place``
