@@ -81,21 +81,9 @@ foreach master $macro_masters {
   lappend lefs $platform/lef/$master.lef
 }
 
-# One Liberty file a family and Vt, as the platform picks them. The
-# NLDM folder also holds a later copy of some FF views, which would
-# redefine their cells.
-set libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      stop "Liberty $family $vt $tag: [llength $found] files"
-    }
-    lappend libs [lindex $found 0]
-  }
-}
-foreach master $macro_masters {
-  lappend libs $platform/lib/NLDM/$master.lib
+source [file join [file dirname [info script]] corner_liberty.tcl]
+if {[catch {corner_liberty $platform $tag $macro_masters} libs]} {
+  stop $libs
 }
 
 set inputs [concat $lefs $libs [list $def_file $sdc_file]]

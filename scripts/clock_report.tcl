@@ -41,19 +41,8 @@ if {![dict exists $corner_tags $corner]} {
 set tag [dict get $corner_tags $corner]
 
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
-set libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach {family date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${tag}_nldm_${date}.lib*]
-    if {[llength $found] != 1} {
-      error "Liberty $family $vt $tag: [llength $found] files"
-    }
-    lappend libs [lindex $found 0]
-  }
-}
-foreach master $macro_masters {
-  lappend libs $platform/lib/NLDM/$master.lib
-}
+source [file join [file dirname [info script]] corner_liberty.tcl]
+set libs [corner_liberty $platform $tag $macro_masters]
 foreach file [concat $libs [list $odb_file $sdc_file] [expr {$spef_file eq "" ? {} : [list $spef_file]}]] {
   if {![file readable $file]} {
     error "cannot read $file"
