@@ -762,11 +762,27 @@ Clock          Mode    Period    Source
 
 ``clk`` enters at the middle of the north edge. The tree builder builds the
 whole tree from the pin, balanced to a skew bound of 25 ps, with LVT
-``BUFx12f`` buffers and its wires priced on M5. It copies a clock gate down
-to groups of its registers where that clocks the gate later, so that an
-enable from a port keeps more of the cycle. In run R10 the insertion delay at
-the flops is 376 to 431 ps at SS, and the port registers lie within 20.9 ps
-of their mean.
+``BUFx12f``, ``BUFx16f`` and ``BUFx24`` buffers and its wires priced on M5.
+It copies a clock gate down to groups of its registers where that clocks the
+gate later, so that an enable from a port keeps more of the cycle. In layout
+R38 (commit ec27624, the flow of this document) the tree has 2,423 buffers
+besides the 11 SRAM clock buffers of section 9.2, the insertion delay at the
+flops is 387.0 to 433.5 ps at SS (mean 403.0 ps) and 237.8 to 284.0 ps at FF
+(mean 249.6 ps), and the skew at the flops is 46.5 ps at SS and 46.3 ps at
+FF. With ``BUFx12f`` alone (R19, release 1.1) the tree had 2,715 buffers and
+70.4 ps of skew at SS. The block's aim of 40 ps is not met. The record of
+the tree's changes is ``runs/layout_r20_r40.rst``.
+
+Each lane's output stage has a port clock gate, whose enable comes from
+``cp_ready`` in the same cycle and is checked against the gate's own clock.
+That clock arrives well before the flops' mean, so the path has the input
+budget less the gate's lead. In R19 the earliest port gate was clocked
+168.5 ps before the port registers' mean at SS, and the block's worst setup
+slack was +40.8 ps. In R38 the earliest, lane 0's, is clocked 201.3 ps
+before it (18.5 ps earlier than R19's earliest gate, against a port mean
+14.3 ps later), and the path from ``cp_ready[0]`` to its enable is the
+block's worst at +20.1 ps, below the setup margin of 24.7 ps. R38 is
+therefore not released (``runs/layout_r20_r40.rst``, section 8).
 
 The plan's balanced trunk is built by ``flow/clock_trunk.tcl`` when the flow
 is run with ``CLOCK_TRUNK=1``: three levels of buffers at computed points
@@ -776,21 +792,91 @@ then balances each tap and each gated net on its own. In trial T5 the taps
 reached 69 to 167 ps and the registers lay 435 ps apart, far outside the
 30 ps port window, so the layout keeps the tree builder's whole tree.
 
-Registers on port paths must be clocked within 30 ps of their mean arrival,
-at SS and at FF. Port budgets count from that mean arrival. The SRAM clock
-pins are kept off the tree builder's macro tree. After the tree is built,
-each SRAM gets a clock buffer of its own, fed from the branch of the nearest
-leaf that clocks plain registers. Each net up that branch is tried, and the
-one kept leaves the most of the least of four margins on estimated wires:
-input and output hold over 12 ps, and input and output setup over 60 ps,
-each counted up to 25 ps. An SRAM input needs about 50 ps of hold, so most
-macros are clocked ahead of their flops. In run R10 the SRAMs are clocked
-244 to 379 ps after the pin at SS, against a flop mean of 392 ps.
-
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, one for each pipeline
 stage of each lane, one for each of a lane's four header slots, one for
 each row of the edit entry buffers and one for each descriptor entry. Their test enable is ``scan_en``, so every gate is open
 in shift.
+
+9.1 Port register arrivals
+--------------------------
+
+Registers on port paths must be clocked within 30 ps of their mean arrival,
+at SS and at FF, and the block aims at 15 ps. Port budgets count from the
+flops' mean arrival M, through a reference register clocked nearest to it.
+The arrival that each side wants follows from the budgets of section 13 and
+the derates of the constraints (5% early and late on cells and wires), for a
+register clocked d ps after M:
+
+* An input path is held at FF between the reference register's early
+  arrival and the capture register's late arrival, 1.05 x (M + d). In run R24,
+  with M = 249.8 ps, these were 230.0 ps and 262.3 ps at d = 0, so the path
+  from the pin must carry 32 ps, 1.05 ps more for each ps of d, plus the
+  register's hold time (about 5 ps) and the 8 ps of uncertainty: about
+  45 ps at d = 0. A short input path, a port buffer and a wire, carries 19
+  to 29 ps (three sample paths of R24, which were 28 to 47 ps short of hold
+  before repair, at d = +9 to +18 ps). Each ps by which an input register is
+  clocked ahead of M saves about 1 ps of hold delay on each of its paths,
+  and 16 to 26 ps of lead would save the buffers altogether. Setup does not
+  bind: the inputs' budgets leave 427 to 472 ps for a path of tens of ps.
+* An output path is held at FF between the register's early arrival,
+  0.95 x (M + d), followed by its clock-to-output and the path to the pin,
+  and the reference's late arrival, with a minimum output delay of 0. The
+  clock-to-output and the path cover that difference and the uncertainty
+  with room to spare: in R30 the output registers lie up to 10 ps before M
+  at FF and their paths take no hold buffer. In R19, which had 4,815, the
+  sample paths read had theirs from the repair after global routing, on a
+  clock estimate 106 ps wide (section 9.3). Setup does not bind either: the outputs' budget leaves 517 ps for
+  the path.
+
+Input registers are therefore best clocked as far ahead of the mean as the
+window lets them, and output registers at the mean or after it. Since the
+tree's delays at FF are about 0.62 of those at SS, a lead of 15 ps at SS is
+about 9 ps at FF, and the aim of 15 ps at both corners bounds the lead by
+the SS figure. The targets are 8 ps ahead of M for input registers and 4 ps
+after it for output registers, at SS, which leaves about 7 ps for the
+difference between the tree's estimated and routed arrivals.
+
+The layout does not place them there. The tree builder balances every
+leaf alike and ignores latencies asked for on pins, and the arrivals
+estimated after the tree put some input registers up to 69 ps late where
+the routed tree has them 16 ps late, so moves chosen on those estimates
+went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R38
+the header input registers lie 395.3 to 412.4 ps at SS against a flop mean
+of 403.0 ps, on average 2 ps after it. The port registers lie within 18.7 ps
+of their own mean at SS and 18.4 ps at FF (R19: 28.9 and 27.0 ps), inside
+the 30 ps window but not the 15 ps aim; the farthest are lane 0's
+registers that ``cp_ready[0]`` loads, up to 419.5 ps at SS, at the west end
+of the strip. Since hold is repaired on extracted wires only
+(section 9.3), the input-port paths take the buffers that the routed tree
+asks for: 1,613 in R38 (R19: 2,511).
+
+9.2 SRAM clock taps
+-------------------
+
+The SRAM clock pins are kept off the tree builder's macro tree. After the
+tree is built, each SRAM gets a clock buffer of its own, fed from the branch
+of the nearest leaf that clocks plain registers. Each net up that branch is
+tried, and the one kept leaves the most of the least of four margins on
+estimated wires: input and output hold over 12 ps, and input and output
+setup over 60 ps, each counted up to 25 ps. An SRAM input needs about
+50 ps of hold, so most macros are clocked ahead of their flops. In R38 the
+SRAMs are clocked 265.3 to 415.7 ps after the pin at SS, against a flop
+mean of 403.0 ps, and the SRAM paths take 552 hold buffers (R19: 1,306). Taps
+chosen on wires estimated by the extraction rules took fewer (370 in run
+R36), but the routed tree came out 12 ps wider.
+
+9.3 Hold repair
+---------------
+
+Hold is repaired once, after detailed routing, on extracted wires, with a
+margin of 8 ps. The repairs after the tree and after global routing fix
+setup and design limits only, because neither estimate of the clock holds
+up after routing. In R19 global routing read 106 ps of spread against 71 ps
+extracted, and the repair at that step put in 7,165 hold buffers against
+that picture (``runs/clock_r19.rst``). After the tree, the estimate put
+input registers up to 69 ps late where routing has them 16 ps late, and a
+repair there gave their paths 30 to 46 ps of routed hold slack where 8 ps
+would do (run R24). In R38 the hold buffers number 4,215 (R19: 13,200).
 
 10. Scan
 ========
@@ -799,11 +885,16 @@ The block has full scan. Plain flops are replaced after the floorplan by
 ``SDFH`` scan flops of the same drive and Vt, and are stitched by location
 into 32 chains after a first global placement. Once the clock tree is built,
 each chain keeps its flops and its last flop, and takes its flops leaf by
-leaf in the order the leaves first appear along it, so that a shift link
-joins two flops of one leaf wherever it can. In run R10 this cut the links
-between leaves from 27,281 to 4,882, and the hold buffers on shift links
-from 10,901 in R9 to 3,397. The chains are balanced within
-one flop. Each chain runs from ``scan_in[c]`` on the north edge to
+leaf, so that a shift link joins two flops of one leaf wherever it can. In
+run R10 this cut the links between leaves from 27,281 to 4,882, and the hold
+buffers on shift links from 10,901 in R9 to 3,397. Since commit 8e898b4 the
+leaves of a chain are taken latest first, by their arrival estimated after
+the tree, so that a link between two leaves launches from the later one and
+captures on the earlier one, and the skew that it crosses adds to its hold
+margin. The shift links of R38 take 1,155 hold buffers, against 3,057 in
+R19, which took its leaves in the order they first appeared and also
+repaired hold after global routing (section 9.3). The chains are balanced
+within one flop. Each chain runs from ``scan_in[c]`` on the north edge to
 ``scan_out[c]`` on the south edge. ``SDFH`` has only a QN output, so a chain
 inverts the data it shifts. No chain ends on the first stage of a
 synchronizer.
@@ -880,7 +971,9 @@ after routing. It changed again at commit 8179346 for the row order of
 section 3.2, whose netlist of 99,255 cells and 39,512 flops starts at
 48.67% in the same outline (layout R14), and last at commit f06c709. Its
 netlist of 99,677 cells and 40,065 flops starts at 48.96% and ends at
-52.8% after routing in layout R19 of release 1.1 (``runs/layout_r14_r19.rst``).
+52.8% after routing in layout R19 of release 1.1 (``runs/layout_r14_r19.rst``),
+and at 51.9% in layout R38 (commit ec27624), which has 8,985 fewer hold
+buffers (``runs/layout_r20_r40.rst``).
 
 11.3 Arrangement
 ----------------
@@ -1007,17 +1100,31 @@ each. Each rail then has 12 bumps, one every 100 um in a row and offset by
 
 A bump is counted as a feed point only where its pad lies over the outline,
 so its centre must lie between y = 10 and 116.36 um. The row at y = 125 um
-therefore feeds nothing, because its pads reach past the north edge. The
-106 um band holds two rows at the planned offset but only one at some
-others. With the single row at y = 25 um, the VDD bumps stand 25 um from the
-west end and 90.6 um from the east end, the VSS bumps 75 um and 40.6 um, and
-the north edge is 101 um from the row.
+therefore feeds nothing, because its pads reach past the north edge. That
+band of centres is 106.36 um tall, more than twice the 50 um row pitch, so
+it holds two rows at every offset of the array, and three where the lowest
+row lies between y = 10 and 16.36 um. Between offsets with three rows, the
+two-row cases run from rows at about y = 17 and 67 um to rows at about
+y = 59 and 109 um. Along x, the planned array puts the first sites 25 um
+from the west end and the last 40.6 um from the east end; shifted so that
+the first site falls just short of x = 10 um, where its pad would overhang
+the west edge, the first bump of each rail lies 59.9 um from the west end
+and each rail keeps 11 bumps.
+
+The IR runs take the planned offset and, as the envelope of the others,
+the two extreme two-row offsets and the array shifted in x, alone and with
+each extreme (``make ir-offsets``, section 14.3). The drop with the single
+row at y = 25 um, which no offset of the array gives, is kept as a figure
+for a top level that gives a row of sites over the block to other use: the
+VDD bumps then stand 25 um from the west end and 90.6 um from the east end,
+the VSS bumps 75 um and 40.6 um, and the north edge is 101 um from the row.
 
 The sign-off configuration takes each bump as feed points on the M9 straps
 of its rail under the pad, ten on each strap at a 2 um step
-(``scripts/bump_sources.py``, which writes ``signoff/bumps_two_rows.toml``
-and ``signoff/bumps_one_row.toml`` from the floorplan DEF). M9 runs north to
-south in straps 1.6 um wide at a 6.4 um pitch, so a pad covers three or four
+(``scripts/bump_sources.py``, which writes ``signoff/bumps_two_rows.toml``,
+``signoff/bumps_one_row.toml`` and the offset cases
+``signoff/bumps_two_rows_*.toml`` from the floorplan DEF). M9 runs north to
+south in straps 2.0 um wide at a 6.4 um pitch, so a pad covers three or four
 straps of its rail.
 
 The grid is built from these layers:
@@ -1036,8 +1143,15 @@ The grid is built from these layers:
 The specification's limit is 3% static drop per rail at 1.25 times the peak
 workload's power. Static drop is linear in current, so the limit is 2.4% per
 rail at the workload's power, which is 16.8 mV at the 0.70 V of the TT
-corner. The IR run reports the drop with the planned two rows and with the
-row at y = 25 um alone, and both figures are recorded in ``runs/``.
+corner. The IR runs report the drop with the planned two rows, with two
+rows at the other offsets of section 14.2, and with the row at y = 25 um
+alone. Every two-row case must meet the 2.4% limit, and the planned one the
+block's aim of 2.16%; the figures are recorded in ``runs/`` and
+``doc/ir_report.rst``. With the planned offset layout R19 drops 1.80% on
+VDD and 1.71% on VSS. At the other two-row offsets run, the worst is the
+array shifted in x with rows at y = 59 and 109 um: 2.38% on VDD in layout
+R38, 0.02% under the limit, and 2.60% in R19, over it. The single row drops 3.86% and
+3.17% in R19, over the limit.
 
 15. Vt mix
 ==========
