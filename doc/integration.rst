@@ -351,30 +351,53 @@ assumes the checkerboard array of the specification (section 14.2), with
 sites at (25 + 50i, 25 + 50j) um in block coordinates, which puts two rows of
 bumps, at y = 25 and 75 um, over the outline. A bump feeds the block only
 where its 20 um pad lies over the outline, that is with its centre between
-y = 10 and 116.36 um. That band holds two rows at the planned offset but only
-one at some others. The top-level owner must confirm the array's offset
-against the block's outline. Only the planned offset and the single row at
-y = 25 um have been run.
+y = 10 and 116.36 um. That band is more than two row pitches tall, so every
+offset of the array puts two rows over the block, and some put three. The
+two-row offsets run from rows at about y = 17 and 67 um to rows at about
+y = 59 and 109 um; along x, the west end can lie up to 59.9 um from the
+first bump of each rail. The top-level owner must confirm the array's offset
+against the block's outline, and the drop at every two-row offset must meet
+the 2.4% limit.
 
-The IR runs of layout R19 (release 1.1) give the figures in the following
-table, at the peak workload's power of 127.4 mW at TT. Layout R12 of
-release 1.0 gave 1.93% and 1.87% with two rows and 3.72% and 3.30% with one
-row. ``doc/ir_report.rst`` has the details.
+The IR runs give the figures in the following table, at the peak workload's
+power at TT. The planned offset and the single row ran on layout R19 of
+release 1.1, the release of record (127.4 mW). The other two-row offsets
+ran on layout R38 (commit ec27624), a layout of the same netlist, outline
+and grid whose clock tree and hold buffers differ (126.3 mW), and the x
+shift ran on R19 too, alone and with the rows at y = 59 and 109 um. ``doc/ir_report.rst`` has the details.
 
-====================  ================  ========  ==============  ===============  ===============  =======
-Case                  Run               Commit    Bumps a rail    VDD drop         VSS drop         Limit
-====================  ================  ========  ==============  ===============  ===============  =======
-two rows (planned)    release 1.1       6451cea   12              1.80%, 12.6 mV   1.71%, 11.9 mV   2.4%
-one row at y = 25 um  release 1.1, one  6451cea   6               3.86%, 27.0 mV   3.17%, 22.2 mV   2.4%
-                      row
-====================  ================  ========  ==============  ===============  ===============  =======
+=============================  ======  ===========  ========  ======  ===============  ===============  =====
+Case                           Layout  Run          Commit    Bumps   VDD drop         VSS drop         Limit
+                                                              a rail
+=============================  ======  ===========  ========  ======  ===============  ===============  =====
+two rows as planned            R19     release 1.1  6451cea   12      1.80%, 12.6 mV   1.71%, 11.9 mV   2.4%
+two rows, x shift              R19     r19_x10      6451cea   11      2.11%, 14.7 mV   2.07%, 14.5 mV   2.4%
+two rows, x shift, y = 59 um   R19     r19_x10_y59  6451cea   11      2.60%, 18.2 mV   2.25%, 15.7 mV   2.4%
+rows at y = 17, 67 um          R38     r38_y17      ec27624   12      1.86%, 13.0 mV   1.87%, 13.1 mV   2.4%
+rows at y = 59, 109 um         R38     r38_y59      ec27624   12      1.99%, 13.9 mV   1.82%, 12.7 mV   2.4%
+two rows, x shift              R38     r38_x10      ec27624   11      2.05%, 14.4 mV   2.07%, 14.5 mV   2.4%
+x shift, y = 17, 67 um         R38     r38_x10_y17  ec27624   11      1.90%, 13.3 mV   2.22%, 15.5 mV   2.4%
+x shift, y = 59, 109 um        R38     r38_x10_y59  ec27624   11      2.38%, 16.7 mV   2.00%, 14.0 mV   2.4%
+one row at y = 25 um           R19     release 1.1  6451cea   6       3.86%, 27.0 mV   3.17%, 22.2 mV   2.4%
+=============================  ======  ===========  ========  ======  ===============  ===============  =====
+
+The x shift puts the strip's west end 59.9 um from the first bump of each
+rail. Every two-row case run on R38 meets the limit, but the worst of them,
+the x shift with rows at y = 59 and 109 um, reads 2.38% on VDD, 0.02%
+under it. On R19, the release of record, the same case reads 2.60% on VDD,
+over the limit, at a clock buffer of lane 2's output stage on the south
+edge, 51 um below the lower row, with 68 pins over the limit. The grid has
+not been improved for it. Until it is, the array must stand at the planned
+offset or at one checked against these figures, and the x shift with the
+rows at the top of the band is not allowed over release 1.1. The planned
+offset leaves the most margin of the cases run.
 
 The one-row case still exceeds the limit on both rails after the grid change
 of 6983ac2. In R12 the worst drop lay in the eastern half of the strip, at
 lane 2's tunnel bank on VDD and beside edit bank 2 on VSS; its place in R19
-was not read. The planned offset,
-with two rows of bumps over the outline, therefore remains a condition of
-integration and must be kept at the top level.
+was not read. Two rows of bumps over the outline therefore remain a
+condition of integration. The one-row figure is kept as the case of a top
+level that gives a row of sites over the block to other use.
 
 Drops in series add, so the specification's limit is shared out between the
 levels of the chip. The shares are given in the following table, at the
@@ -390,11 +413,12 @@ chip top level     none, the bumps stand over the outline  0            none
 package and bumps  outside the on-die limit                chip budget  not analysed
 =================  ======================================  ===========  ==============
 
-The block leaves 0.60% of the limit unused in release 1.1, as margin on power
-figures that are estimates (section 10). The top level has no share, so it
-must put no grid of its own between the bumps and the block. If it needs a
-share, that must come out of the block's 0.60%, and the block must then be
-checked again against the smaller bar.
+The block leaves 0.60% of the limit unused in release 1.1 with the planned
+offset, as margin on power figures that are estimates (section 10). The top
+level has no share, so it must put no grid of its own between the bumps and
+the block. If it needs a share, that must come out of what the block leaves
+at the offset that the chip uses, and the block must then be checked again
+against the smaller bar.
 
 10. SRAM views
 ==============

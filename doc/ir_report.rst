@@ -9,56 +9,73 @@ the current along the strip and down to the M1 and M2 rails of the cell rows
 M9 straps are 2.0 um wide and the tunnel banks at the strip's ends have a
 grid of their own (``runs/ir_grid.rst``). This report gives the power of the
 peak workload at TT and the static drop that it causes on each rail of
-layouts R12 and R19. Every figure comes from the power and IR checks of the
-sign-off command, and each table names the run that made it.
+layout R19, release 1.1, which is the release of record, with the bump
+array at its planned offset, at the other two-row offsets, and with a
+single row. Every figure comes from the power and IR checks of the sign-off
+command, and each table names the run that made it.
 
-Release 1.1 (layout R19, commit 6451cea) was read in its release run only
-for the figures in the following table, from the power and IR checks of
-``make signoff`` and of its one-row case. The sections after it describe
-R12 of release 1.0, and their breakdowns were not made again for R19.
+The cases at other offsets ran on layout R38 (commit ec27624), the
+candidate for release 1.2, which has the same netlist, outline, floorplan
+and grid as R19 but another clock tree and fewer hold buffers, and the
+worst of them ran on R19 as well. The figures are given in the following
+table.
 
-=========================  ===============  ===============  ===============
-Figure                     R19, two rows    R19, one row     R12, two rows
-=========================  ===============  ===============  ===============
-power at TT                127.45 mW        127.45 mW        125.43 mW
-worst VDD drop             1.80%, 12.6 mV   3.86%, 27.0 mV   1.93%, 13.5 mV
-worst VSS drop             1.71%, 11.9 mV   3.17%, 22.2 mV   1.87%, 13.1 mV
-=========================  ===============  ===============  ===============
+==============================  =================  =================  ======================================
+Case                            VDD drop           VSS drop           Run
+==============================  =================  =================  ======================================
+R19, two rows as planned        1.80%, 12.6 mV     1.71%, 11.9 mV     r19_planned (and release 1.1's run)
+R19, two rows, x shift          2.11%, 14.7 mV     2.07%, 14.5 mV     r19_x10
+R19, two rows, x shift, y 59    2.60%, 18.2 mV     2.25%, 15.7 mV     r19_x10_y59
+R19, one row at y = 25 um       3.86%, 27.0 mV     3.17%, 22.2 mV     release 1.1's one-row run
+R38, two rows as planned        1.89%, 13.3 mV     1.74%, 12.2 mV     r38
+R38, worst other offset         2.38%, 16.7 mV     2.00%, 14.0 mV     r38_x10_y59
+R12, two rows as planned        1.93%, 13.5 mV     1.87%, 13.1 mV     r12 (release 1.0)
+==============================  =================  =================  ======================================
 
-With two rows the drop stays within the 2.4% limit and below the block's
-aim of 2.16%. With the single row at y = 25 um it is over the limit on both
-rails, as in R12, so two rows over the outline remain a condition of
+The planned two-row case stays within the 2.4% limit and the block's aim
+of 2.16%. Every other two-row case run on R38 stays within the limit, but
+on R19 the array shifted in x with its rows at y = 59 and 109 um exceeds
+it on VDD (2.60%). With the single row at y = 25 um the drop is over
+the limit on both rails, so two rows over the outline remain a condition of
 integration.
 
 1. Runs
 =======
 
-The figures come from the sign-off runs in the following table. Both ran
-on layout R12 in the closing sign-off run, ``make signoff RECORD=1`` in a
-clean checkout of commit 6983ac2, and their output folders lie under that
-checkout's ``build/signoff/``.
+The figures come from the sign-off runs in the following table. R19 was
+rebuilt from a clean checkout of commit 6451cea, and the rebuild repeated
+R19 in every figure read (cells, hold buffers by class, skew, port
+registers, power); its runs lie under that checkout's ``build/signoff/``.
+The R38 runs are ``make signoff RECORD=1`` and ``make ir-offsets`` in a
+clean checkout of commit ec27624.
 
-=============  =======  ======  ===================  ==============================
-Run            Commit   Layout  Feed points          Output folder
-=============  =======  ======  ===================  ==============================
-r12            6983ac2  R12     two rows of bumps    ``build/signoff/barinas_mre/``
-r12_one_row    6983ac2  R12     row at y = 25 um     ``build/signoff/one_row_early/``
-=============  =======  ======  ===================  ==============================
+=============  ========  ======  ==================================  ======================================
+Run            Commit    Layout  Feed points                         Output folder
+=============  ========  ======  ==================================  ======================================
+r19_power      6451cea   R19     none (power check alone)            ``build/signoff/power/``
+r19_planned    6451cea   R19     two rows as planned                 ``build/signoff/ir_two_rows/``
+r19_x10        6451cea   R19     x shift, rows at 25 and 75 um       ``build/signoff/ir_two_rows_x10/``
+r19_x10_y59    6451cea   R19     x shift, rows at 59 and 109 um      ``build/signoff/ir_two_rows_x10_y59/``
+r38            ec27624   R38     two rows as planned                 ``build/signoff/barinas_mre/``
+r38_y17        ec27624   R38     rows at 17 and 67 um                ``build/signoff/ir_two_rows_y17/``
+r38_y59        ec27624   R38     rows at 59 and 109 um               ``build/signoff/ir_two_rows_y59/``
+r38_x10        ec27624   R38     x shift, rows at 25 and 75 um       ``build/signoff/ir_two_rows_x10/``
+r38_x10_y17    ec27624   R38     x shift, rows at 17 and 67 um       ``build/signoff/ir_two_rows_x10_y17/``
+r38_x10_y59    ec27624   R38     x shift, rows at 59 and 109 um      ``build/signoff/ir_two_rows_x10_y59/``
+=============  ========  ======  ==================================  ======================================
 
-Run r12 is the closing command's own run. Its power and IR checks had
-finished (``PASS ir 2 of 2 items``) when these figures were read, but its
-``report.json`` is written only when the whole run ends. Its drops are
-therefore read from the IR check's logs and voltage files (``ir/VDD.log``,
-``ir/VSS.log``, ``ir/NET.voltage.csv``). Run r12_one_row ran only the power
-and IR checks on the same layout:
+The single-row figure of R19 is that of release 1.1's own run
+(``runs/release_1.1.txt``), and R12's that of release 1.0. The feed-point
+files of the offset cases are ``signoff/bumps_two_rows_y17.toml``,
+``_y59``, ``_x10``, ``_x10_y17`` and ``_x10_y59``; the rebuild of commit
+6451cea ran with copies of them, since that commit does not hold them.
+
+The runs other than the sign-off run of R38 ran only the power and IR
+checks, as in this command:
 
 .. code-block:: text
 
-   signoff run signoff/barinas_mre.toml -D bumps=one_row --only power,ir
-
-Its ``report.json`` gives the power figures of section 2, which hold for r12
-too, because the two runs' instance powers (``power/instances.tsv``) are
-identical.
+   signoff run signoff/barinas_mre.toml -D bumps=two_rows_x10 --only power,ir
 
 2. Power
 ========
@@ -72,16 +89,16 @@ tunneled and random header and template bytes. The activity is annotated on
 the routed design with its extracted TT parasitics. The run's figures are
 given in the following table.
 
-==================================  ======================  =============
+==================================  ======================  ===============
 Figure                              Value                   Run
-==================================  ======================  =============
-corner                              TT, 0.70 V              r12_one_row
-clock period, bench and sign-off    0.91 ns, 0.909 ns       r12_one_row
-pins with activity                  100% of 509,327         r12_one_row
-workload time                       1,842.5 ns              r12_one_row
-energy over that time               231.1 nJ                r12_one_row
-power                               125.43 mW               r12_one_row
-==================================  ======================  =============
+==================================  ======================  ===============
+corner                              TT, 0.70 V              r19_power
+clock period, bench and sign-off    0.91 ns, 0.909 ns       r19_power
+pins with activity                  100% of 562,233         r19_power
+workload time                       1,844.3 ns              r19_power
+energy over that time               235.1 nJ                r19_power
+power                               127.45 mW               r19_power
+==================================  ======================  ===============
 
 The activity comes from a simulation without cell delays, so glitch power
 is left out.
@@ -91,25 +108,23 @@ is left out.
 
 The power check splits the total into the groups of the following table.
 
-===================  ==========  ======  =============
-Group                Power (mW)  Share   Run
-===================  ==========  ======  =============
-sequential           22.11       17.6%   r12_one_row
-combinational        16.41       13.1%   r12_one_row
-clock network        9.84        7.8%    r12_one_row
-macros               77.08       61.4%   r12_one_row
-pads                 0           0       r12_one_row
-total                125.43      100%    r12_one_row
-===================  ==========  ======  =============
+===================  ==========  ======  ==========  =============
+Group                R19 (mW)    Share   R38 (mW)    Runs
+===================  ==========  ======  ==========  =============
+sequential           21.04       16.5%   21.08       r19_power, r38
+combinational        19.86       15.6%   18.54       r19_power, r38
+clock network        9.42        7.4%    9.55        r19_power, r38
+macros               77.13       60.5%   77.15       r19_power, r38
+pads                 0           0       0           r19_power, r38
+total                127.45      100%    126.32      r19_power, r38
+===================  ==========  ======  ==========  =============
 
-By kind, the same run gives 60.82 mW internal, 20.61 mW switching and
-1.51 mW leakage power, 82.93 mW in all. These figures hold the macros'
-Liberty power but not the charges of section 2.3, which make up the other
-42.50 mW of the total.
-
-The earlier layout of record, R9, drew 127.01 mW in run r7 (commit 8e264a3),
-11.62 mW of it in the clock network. R12's clock tree has 2,168 buffers
-against R9's 3,089 (``runs/closure_t1_r12.rst``).
+By kind, R19 draws 61.38 mW internal, 22.04 mW switching and 1.54 mW
+leakage power, 84.95 mW in all. These figures hold the macros' Liberty
+power but not the charges of section 2.3, which make up the other 42.50 mW
+of the total. R38's 4,215 hold buffers draw 0.27 mW against 2.22 mW for
+R19's 13,200, and its clock network is the larger (``runs/layout_r20_r40.rst``,
+section 7).
 
 2.3 SRAM charges
 ----------------
@@ -117,22 +132,23 @@ against R9's 3,089 (``runs/closure_t1_r12.rst``).
 The specification charges each ``fakeram_256x128`` and ``fakeram7_64x256``
 4.0 mW and the ``fakeram_256x64`` 2.5 mW, at one access per cycle. The
 sign-off adds each charge to the power that the macro's own Liberty view
-gives for the workload's activity (``power/instances.tsv`` of run r12). The
-macro figure of section 2.2 follows as shown in the following table.
+gives for the workload's activity (``power/instances.tsv`` of run
+r19_power). The macro figure of section 2.2 follows as shown in the
+following table.
 
 =====================  =====  ===========  ============  ============  ==========
 Macro                  Count  Charge each  Charges (mW)  Liberty (mW)  Total (mW)
 =====================  =====  ===========  ============  ============  ==========
-``fakeram_256x128``    7      4.0          28.0          21.90         49.90
-``fakeram7_64x256``    3      4.0          12.0          9.58          21.58
+``fakeram_256x128``    7      4.0          28.0          21.94         49.94
+``fakeram7_64x256``    3      4.0          12.0          9.59          21.59
 ``fakeram_256x64``     1      2.5          2.5           3.09          5.59
-all macros             11                  42.5          34.58         77.08
+all macros             11                  42.5          34.62         77.12
 =====================  =====  ===========  ============  ============  ==========
 
 The Liberty part is almost all internal power, 2.96 to 2.97 mW for each
 macro whatever its size, with 0.13 mW of leakage each. If the charge is read
 as a macro's whole power at one access per cycle, the Liberty part is counted
-twice, and the total would be 90.9 mW with the charges alone. The figures of
+twice, and the total would be 92.8 mW with the charges alone. The figures of
 record keep both, which errs on the high side. No IR run was made with the
 charges alone.
 
@@ -163,44 +179,77 @@ in ``signoff/barinas_mre.limits.toml``). A drop reported here is scaled by
 ---------------------------
 
 The check solves each rail with ideal supplies at the feed points that
-``scripts/bump_sources.py`` writes into ``signoff/bumps_two_rows.toml`` and
-``signoff/bumps_one_row.toml``. The worst drops are given in the following
-table.
+``scripts/bump_sources.py`` writes into ``signoff/bumps_*.toml``. The bump
+array of the specification puts two rows over the outline at every offset;
+the cases are the planned one (rows at y = 25 and 75 um), the two extremes
+of the two-row offsets (rows at y = 17 and 67 um, and at 59 and 109 um),
+the array shifted in x so that the strip's west end lies 59.9 um from the
+first bump of each rail (x10), alone and with each extreme, and the single
+row at y = 25 um, which no offset gives. The worst drops are given in the
+following table.
 
-==========  ===========  ========  ====  ===========  ===============  ==========  =============================  =======
-Case        Run          Commit    Rail  Feed points  Worst drop       At 1.25 P   Place                          Result
-==========  ===========  ========  ====  ===========  ===============  ==========  =============================  =======
-two rows    r12          6983ac2   VDD   370          1.93%, 13.5 mV   2.41%       clock buffer, header bank 3    pass
-two rows    r12          6983ac2   VSS   380          1.87%, 13.1 mV   2.33%       clock buffer, edit bank 2      pass
-one row     r12_one_row  6983ac2   VDD   190          3.72%, 26.0 mV   4.65%       tunnel bank, lane 2            fail
-one row     r12_one_row  6983ac2   VSS   190          3.30%, 23.1 mV   4.13%       flop beside edit bank 2        fail
-==========  ===========  ========  ====  ===========  ===============  ==========  =============================  =======
+==========================  ===========  ====  ===========  ===============  ==========  ==============================================  ======
+Case                        Run          Rail  Feed points  Worst drop       At 1.25 P   Place                                           Result
+==========================  ===========  ====  ===========  ===============  ==========  ==============================================  ======
+two rows, planned           r19_planned  VDD   370          1.80%, 12.6 mV   2.24%       clock buffer, lane 2 output, south edge         pass
+two rows, planned           r19_planned  VSS   380          1.71%, 11.9 mV   2.13%       tunnel bank, lane 2                             pass
+x shift                     r19_x10      VDD   350          2.11%, 14.7 mV   2.63%       clock buffer, lane 0 output, west end           pass
+x shift                     r19_x10      VSS   340          2.07%, 14.5 mV   2.59%       tunnel bank, lane 0                             pass
+x shift, rows at 59, 109    r19_x10_y59  VDD   350          2.60%, 18.2 mV   3.25%       clock buffer, lane 2 output, south edge         fail
+x shift, rows at 59, 109    r19_x10_y59  VSS   340          2.25%, 15.7 mV   2.81%       clock buffer, lane 2 output, south edge         pass
+two rows, planned           r38          VDD   370          1.89%, 13.3 mV   2.37%       clock buffer of edit bank 0                     pass
+two rows, planned           r38          VSS   380          1.74%, 12.2 mV   2.18%       clock buffer of edit bank 0                     pass
+rows at 17, 67              r38_y17      VDD   370          1.86%, 13.0 mV   2.32%       clock buffer of edit bank 0                     pass
+rows at 17, 67              r38_y17      VSS   380          1.87%, 13.1 mV   2.34%       tunnel bank, lane 2                             pass
+rows at 59, 109             r38_y59      VDD   370          1.99%, 13.9 mV   2.49%       clock buffer of edit bank 0                     pass
+rows at 59, 109             r38_y59      VSS   380          1.82%, 12.7 mV   2.27%       clock buffer of edit bank 0                     pass
+x shift                     r38_x10      VDD   350          2.05%, 14.4 mV   2.56%       clock buffer of edit bank 0                     pass
+x shift                     r38_x10      VSS   340          2.07%, 14.5 mV   2.59%       tunnel bank, lane 0                             pass
+x shift, rows at 17, 67     r38_x10_y17  VDD   350          1.90%, 13.3 mV   2.38%       clock buffer of edit bank 0                     pass
+x shift, rows at 17, 67     r38_x10_y17  VSS   340          2.22%, 15.5 mV   2.78%       tunnel bank, lane 0                             pass
+x shift, rows at 59, 109    r38_x10_y59  VDD   350          2.38%, 16.7 mV   2.97%       clock buffer, lane 0 output, west end           pass
+x shift, rows at 59, 109    r38_x10_y59  VSS   340          2.00%, 14.0 mV   2.50%       clock buffer, lane 0 output, west end           pass
+one row at y = 25           release 1.1  VDD   190          3.86%, 27.0 mV   4.82%       not read                                        fail
+one row at y = 25           release 1.1  VSS   190          3.17%, 22.2 mV   3.96%       not read                                        fail
+==========================  ===========  ====  ===========  ===============  ==========  ==============================================  ======
 
-Each rail has 12 bumps with two rows over the outline and 6 with one. The
-two-row case passes with 0.47% (3.3 mV) to spare on VDD and 0.53% (3.7 mV)
-on VSS. The one-row case fails on both rails, which is why the top level
-must keep two rows over the block (integration notes, section 9).
+The planned offset passes with 0.60% (4.2 mV) to spare on VDD and 0.69%
+on VSS in R19. Every other two-row case run passes the 2.4% limit, but
+with less room: the array shifted in x, so that the west end lies 59.9 um
+from the first bump of each rail, is the worst, and with the rows at 59 and
+109 um it reads 2.38% on VDD in R38, 0.02% under the limit, at a clock
+buffer of lane 0's output stage near the south-west corner, which is then
+farthest from a VDD bump. R19 draws 1.1 mW more than R38 and read 0.06%
+more on VDD than R38 with the x shift alone. On R19, the release of
+record, the x shift with the rows at 59 and 109 um reads 2.60% on VDD, over
+the limit, with 68 pins over it. Its worst pin is the leaf clock buffer of
+lane 2's output stage on the south edge, 51 um below the lower row, the
+same pin that is worst with the planned rows; lane 0's at the west end
+reads 2.50%. The grid has not been improved for this case.
+
+The drop grows with the distance from the strip's west end to its first
+bumps: the planned array puts them 25 um (VDD) and 75 um (VSS) from it,
+the x shift 59.9 um for each rail. The east end, 40.6 um from the last
+planned bump, comes to 55.7 um with the shift; the worst pins of the
+shifted cases lie at the west end.
 
 Before the grid change (``runs/ir_grid.rst``), layout R9 dropped 2.29% on
 VDD and 2.32% on VSS with two rows (run r7, commit 8e264a3), and 4.87% and
-3.60% with one (run one_row, commit 13777d0). The new grid on R9's DEF gave
-1.75% and 1.70% with two rows (run ir_try_1). R12 reads higher than that
-because its placement and clock tree differ from R9's, and its worst pins are
-now clock buffers (section 4.3).
+3.60% with one (run one_row, commit 13777d0).
 
 4.2 Drop maps
 -------------
 
 ``scripts/ir_map.py`` draws each rail's drop from the voltage file of the IR
 check (``ir/NET.voltage.csv``), which holds the voltage at every supply pin.
-The maps of run r12 were generated in the closing run's checkout, and are
-regenerated after a new run, by these commands:
+The maps of run r19_planned were made by these commands in the rebuild's
+checkout:
 
 .. code-block:: text
 
-   scripts/ir_map.py build/signoff/barinas_mre/ir/VDD.voltage.csv --bumps signoff/bumps_two_rows.toml \
+   scripts/ir_map.py build/signoff/ir_two_rows/ir/VDD.voltage.csv --bumps signoff/bumps_two_rows.toml \
        --die 615.6 126.36 --out runs/ir_map_vdd.png
-   scripts/ir_map.py build/signoff/barinas_mre/ir/VSS.voltage.csv --bumps signoff/bumps_two_rows.toml \
+   scripts/ir_map.py build/signoff/ir_two_rows/ir/VSS.voltage.csv --bumps signoff/bumps_two_rows.toml \
        --die 615.6 126.36 --out runs/ir_map_vss.png
 
 Each square of 1 um shows the worst drop of the pins in it, with north at the
@@ -214,56 +263,48 @@ file that lacks the expected columns or holds a line that it cannot read.
 .. figure:: ../runs/ir_map_vdd.png
    :width: 100%
 
-   VDD drop, two bump rows, run r12 (generated by ``scripts/ir_map.py``).
+   VDD drop, two bump rows, run r19_planned (generated by ``scripts/ir_map.py``).
 
 .. figure:: ../runs/ir_map_vss.png
    :width: 100%
 
-   VSS drop, two bump rows, run r12 (generated by ``scripts/ir_map.py``).
+   VSS drop, two bump rows, run r19_planned (generated by ``scripts/ir_map.py``).
 
 The drop is least under the bumps and rises between them. It is highest
-around edit bank 0 near the west end and over the eastern 150 um of the
-strip. The voltage file
-gives each macro a single node at its centre, which carries the macro's
-whole current. With their own grid the tunnel banks no longer hold the worst
-drop. The worst macro reads 1.60% on VDD (lane 1's tunnel bank) and 1.68% on
-VSS (lane 2's), and no pin of either rail exceeds 2.16%.
+along the south edge of lanes 1 and 2, under the copy lanes' output stages,
+and at the tunnel banks near the strip's ends. The voltage file gives each
+macro a single node at its centre, which carries the macro's whole current.
+The worst macro reads 1.60% on VDD (lane 1's tunnel bank) and 1.71% on VSS
+(lane 2's), and no pin of either rail exceeds 1.80%.
 
 4.3 Worst places
 ----------------
 
-The worst places of each rail in run r12 are given in the following table,
-one for each 25 um square, from the output of ``scripts/ir_map.py``.
-Filler, tap and edge cells are left out.
+The worst places of each rail in run r19_planned are given in the
+following table, one for each 25 um square, from the output of
+``scripts/ir_map.py``. Filler, tap and edge cells are left out.
 
 ====  =========  ======  =====================  ========================================================
 Rail  Drop (mV)  Drop    Place (um)             Instance
 ====  =========  ======  =====================  ========================================================
-VDD   13.48      1.925%  (329.400, 51.030)      ``clkbuf_1_1_0_clk``
-VDD   13.03      1.861%  (84.132, 49.410)       ``clkbuf_leaf_3_u_lane_0__u_copy_lane__03225_``
-VDD   12.51      1.787%  (447.660, 57.510)      ``clkbuf_6_19_0_clk``
-VDD   11.22      1.603%  (513.763, 100.848)     ``u_lane[1].u_copy_lane.u_tunnel_bank.u_macro``
-VDD   11.17      1.595%  (450.036, 73.170)      ``clkbuf_leaf_146_clk``
-VSS   13.06      1.866%  (447.660, 57.240)      ``clkbuf_6_19_0_clk``
-VSS   12.96      1.851%  (450.036, 72.900)      ``clkbuf_leaf_146_clk``
-VSS   12.29      1.755%  (84.132, 49.140)       ``clkbuf_leaf_3_u_lane_0__u_copy_lane__03225_``
-VSS   12.18      1.739%  (329.400, 51.300)      ``u_header_store.g_bank[3].u_sram.u_macro_clkbuf``
-VSS   11.75      1.678%  (596.815, 100.464)     ``u_lane[2].u_copy_lane.u_tunnel_bank.u_macro``
+VDD   12.57      1.796%  (566.946, 7.830)       ``clkbuf_leaf_6_u_lane_2__u_copy_lane_u_output__01362_``
+VDD   11.25      1.608%  (576.153, 7.290)       ``u_lane[2].u_copy_lane.u_output._06157_``
+VDD   11.20      1.601%  (513.601, 100.848)     ``u_lane[1].u_copy_lane.u_tunnel_bank.u_macro``
+VDD   10.99      1.569%  (18.785, 100.848)      ``u_lane[0].u_copy_lane.u_tunnel_bank.u_macro``
+VDD   10.68      1.526%  (328.401, 116.910)     ``hold26275``
+VSS   11.95      1.707%  (596.815, 100.464)     ``u_lane[2].u_copy_lane.u_tunnel_bank.u_macro``
+VSS   11.55      1.650%  (383.234, 102.960)     ``u_group_table.u_sram.u_macro``
+VSS   10.28      1.469%  (513.601, 100.464)     ``u_lane[1].u_copy_lane.u_tunnel_bank.u_macro``
+VSS   9.95       1.421%  (328.293, 116.640)     ``u_header_store.g_bank[3].u_sram._246_``
+VSS   9.94       1.420%  (503.334, 16.200)      ``clkbuf_2_0__f_u_lane_2__u_copy_lane_u_output__01362_``
 ====  =========  ======  =====================  ========================================================
 
-The clock buffers in the table are ``BUFx12f`` cells that stand within 4.1 um
-of the side of a ``fakeram_256x128`` (header bank 3 and edit banks 0 and 2).
-On VDD, ``u_header_store.g_bank[3].u_sram.u_macro_clkbuf`` shares the worst
-pin's node and its 13.48 mV. Each of these buffers reads 4 to 10 mV more than
-the median of the pins within 5 um of it, so the excess lies on the cell
-rails beside the macro rather than on the mesh. This was not analysed further.
-
-With one row, the same script on run r12_one_row's files puts the worst VDD
-drop at the tunnel bank of lane 2 (3.72%), with 43,434 VDD pins over the
-limit. All but 36 of these lie in the eastern half of the strip, where the
-last VDD bump stands 90.6 um from the end. On VSS the worst is a flop of edit
-fetch 2 beside edit bank 2 (3.30%, ``u_copy_scheduler.g_fetch[2].u_edit_fetch.g_buffer[0].entry_q[0][57]$_DFFE_PP_``),
-with 19,254 pins over the limit, all but 63 of them in the eastern half.
+In R19 the worst VDD pin is a leaf clock buffer of lane 2's output stage
+on the south edge, and clock buffers also lead R38's list, where the worst VDD and VSS pins are the clock buffer
+of edit bank 0 (1.89% and 1.74%). A clock buffer toggles every cycle and
+draws more than the cells around it, so its rail drops locally; this was
+not analysed further. With one row, release 1.1's run gave only the worst
+figures, and the places were not read.
 
 5. Sharing the limit between levels
 ===================================
@@ -273,19 +314,23 @@ between the levels. The shares for this block are given in the following
 table, at the workload's power.
 
 =================  ============================================  =============  ==================
-Level              Path                                          Share          Used (run r12)
+Level              Path                                          Share          Used (R19)
 =================  ============================================  =============  ==================
-block grid         feed points on M9 to the cell and macro pins  2.4%           1.93% (VDD)
+block grid         feed points on M9 to the cell and macro pins  2.4%           1.80% (VDD)
 chip top level     none, the bumps stand over the outline        0              none
 package and bumps  outside the specification's on-die limit      chip budget    not analysed
 =================  ============================================  =============  ==================
 
-The block uses 1.93% of its 2.4%, and the rest is margin on power figures
-that are estimates (section 2.3). A top level that fed the block from one row
-of bumps would exceed the limit (section 4.1). Any share given to the top
-level, for a grid of its own between the bumps and the block, must come out
-of the block's 0.47%, and the block must then be checked again against the
-smaller bar. The integration notes (section 9) state the same division.
+The block uses 1.80% of its 2.4% at the planned offset, and the rest is
+margin on power figures that are estimates (section 2.3). At the worst
+offset that was run the block uses 2.60% on R19, over the limit, and 2.38%
+on R38, so a top level that places the array at another offset has no
+share left. A top
+level that fed the block from one row of bumps would exceed the limit
+(section 4.1). Any share given to the top level, for a grid of its own
+between the bumps and the block, must come out of the block's margin at the
+offset that the chip uses, and the block must then be checked again against
+the smaller bar. The integration notes (section 9) state the same division.
 
 6. Not checked
 ==============
@@ -300,6 +345,10 @@ The following were not run or not judged:
 * A run with the SRAM charges alone (section 2.3).
 * The spread of each macro's current over its supply pins, since the check
   places it at one node.
-* The report of run r12, which was not yet written. Its drops come from the
-  IR logs and voltage files, and its power figures from run r12_one_row.
-* The cause of the local drop at the clock buffers of section 4.3.
+* Offsets between the extremes of section 4.1, and the x shift at other
+  values; the extremes and the end farthest from a bump bound the cases
+  that were run, but the drop was not shown to be monotonic between them.
+* On R19, the offset cases other than the two with the x shift.
+* An improvement of the grid for the case that exceeds the limit on R19.
+* The cause of the local drop at the clock buffers beside the SRAMs
+  (section 4.3).
