@@ -190,7 +190,7 @@ bound of 25 ps; only its buffers, its wire estimates and the steps around
 it changed. Neither the trunk of ``flow/clock_trunk.tcl`` (trial T5, whose
 435 ps spread was not read at its cause in this round) nor a structure of
 the project's own above the tree builder was built, so the clock structure
-designed for the strip that the job asks for is still to be done.
+designed for the strip is still to be done.
 
 4. Port registers
 =================
@@ -326,7 +326,7 @@ router violations                      0               none             0       
 R38 meets every hold-buffer target and the clock-buffer target, brings the
 skew from 70.4 to 46.5 ps and the port registers from 28.9 to 18.7 ps, and
 draws 126.32 mW against 127.45 mW, though its clock network draws
-9.55 mW against 9.42 mW. But it loses the setup margin of section 0 of the job: its
+9.55 mW against 9.42 mW. But it loses the block's setup margin: its
 worst path at SS runs from ``cp_ready[0]`` to the enable of lane 0's port
 clock gate, +20.1 ps against the margin of 24.7 ps (R19: +40.8 ps for the
 block's worst path). The check is against the gate's own clock. In R19 the
@@ -351,3 +351,10 @@ window. With copies of 160 (R40, 4 a gate), the earliest gate lay 181.3 ps
 before the port mean, the flow's setup was +16.0 ps and skew 58.8 ps. Both
 are worse than R38, and neither was taken further. The attempts of section
 7 on the clock power were not run in this round.
+
+At the other offsets of the bump array (``make ir-offsets``), R38 stays
+within the 2.4% limit in all five cases, the worst at 2.38% on VDD with the
+array shifted in x and its rows at y = 59 and 109 um. The same case on R19,
+the release of record, reads 2.60% on VDD, over the limit
+(``doc/ir_report.rst``, section 4.1); the grid was not improved for it in
+this round.
