@@ -90,3 +90,35 @@ clock-report: final
 	python3 scripts/hold_census.py $(FINAL_V) > $(CLOCK_REPORT_DIR)/census.txt
 	cat $(CLOCK_REPORT_DIR)/slow.summary.txt $(CLOCK_REPORT_DIR)/fast.summary.txt \
 	  $(CLOCK_REPORT_DIR)/census.txt $(CLOCK_REPORT_DIR)/hold_paths.txt
+
+# ------------------------------------------------------------------
+# Clock network power, for comparing trees between layouts
+# ------------------------------------------------------------------
+
+# The clock network's power at TT with the gated clocks' activities of a
+# sign-off run on the same netlist (by default this build's own), from the
+# flow's extraction. An estimate, about 3% over the sign-off power check's
+# figure (scripts/clock_power.tcl); the sign-off figure is the one of record.
+CLOCK_POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+CLOCK_POWER_REPORT   := $(BUILD)/clock_power.txt
+
+.PHONY: clock-power clock-power-bad
+
+clock-power: THREADS = $(LAYOUT_CHECK_THREADS)
+clock-power: final
+	rm -f $(CLOCK_POWER_REPORT)
+	LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+	  ACTIVITY=$(CLOCK_POWER_ACTIVITY) REPORT=$(CLOCK_POWER_REPORT) FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) -log $(BUILD)/clock_power.log scripts/clock_power.tcl
+	cat $(CLOCK_POWER_REPORT)
+
+# An activity file that names no clock gate must stop the estimate.
+clock-power-bad: THREADS = $(LAYOUT_CHECK_THREADS)
+clock-power-bad: final
+	mkdir -p $(BUILD)/clock_power_bad
+	echo 'set "::so::activity(clk)" {2.2e+09 0.5}' > $(BUILD)/clock_power_bad/activity.tcl
+	if LAYOUT_ODB=$(FLOW_RESULTS)/6_final.odb LAYOUT_SPEF=$(LAYOUT_SPEF) \
+	  ACTIVITY=$(BUILD)/clock_power_bad/activity.tcl REPORT=$(BUILD)/clock_power_bad/report.txt \
+	  FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) -log $(BUILD)/clock_power_bad/run.log scripts/clock_power.tcl; then \
+	  echo "clock_power.tcl gave a figure without the gates' activities"; exit 1; fi
+	grep -F "clock gates have no activity" $(BUILD)/clock_power_bad/run.log
