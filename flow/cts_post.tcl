@@ -429,6 +429,185 @@ global_connect
 estimate_parasitics -placement
 repair_timing_helper -setup
 detailed_placement
+
+# ------------------------------------------------------------------
+# Clock gates on port paths
+# ------------------------------------------------------------------
+
+# A clock gate whose enable an input port reaches is checked against its own
+# clock pin, which lies a whole branch above the registers that the port
+# budgets count from. In R38 lane 0's gate was clocked 201 ps before the
+# port registers' mean, and its enable from cp_ready[0] held the block's
+# worst setup path at SS (+20.1 ps, against the margin of 24.7 ps). These
+# gates take a faster flavour of the cell: at SS the enable's setup time is
+# 57 to 67 ps for ICGx1 in RVT, 41 to 54 in LVT and 34 to 49 in SLVT over
+# the same slew tables, so either gains at least 15 ps there.
+#
+# A faster gate also clocks the branch below it earlier than the tree built
+# it, and the registers there are those of the lanes' ports, whose hold
+# margins are a few picoseconds. Trials on R38's tree: the SLVT gate alone
+# (R45) clocked the branches 11 to 17 ps early and gave the output-port
+# paths 1,051 hold buffers; with a BUFx2 ahead of each gate's clock pin
+# (R48) they came 5 to 8 ps late, and the flop-data paths into them took
+# 1,785 hold buffers against R38's 874. Matched at SS alone (R49), the
+# faster gate gained less at FF than the buffer added there, and the lanes'
+# output registers came 3 to 4 ps late at FF. So each gate takes, of the LVT
+# and SLVT gates of sizes 1 and 2, with no buffer or a BUFx2 ahead of its
+# clock pin, and with the first buffer below it kept or resized, the choice
+# that brings a register below it nearest to its arrivals as built, late at
+# SS and early at FF, by the larger of the two shifts (R52: within 3.8 ps).
+# A buffer ahead of the gate also clocks the gate later, which its enable's
+# check gains as well.
+#
+# This comes after the repair, which then works on the tree as built: done
+# ahead of it (trial R46), the repair took other paths, and the routed tree
+# came out with 57.4 ps of skew at SS and 1,850 hold buffers on flop data.
+# Done before the tree (trial R41), the swap moved the whole tree: 61.2 ps.
+set port_gate_masters {
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL
+}
+set port_gate_delays {none BUFx2_ASAP7_75t_SL}
+set port_gate_roots  {
+  BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+}
+
+# Arrivals at a pin: late at SS and early at FF, in ps
+proc clock_arrivals {iterm} {
+  estimate_parasitics -placement
+  set pin [sta::db_to_sta_pin $iterm]
+  list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]
+}
+
+# The larger of the two shifts against the arrivals as built
+proc clock_shift {iterm built} {
+  lassign [clock_arrivals $iterm] late early
+  lassign $built built_late built_early
+  set off_late  [expr {$late - $built_late}]
+  set off_early [expr {$early - $built_early}]
+  return [expr {abs($off_late) > abs($off_early) ? $off_late : $off_early}]
+}
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no master $name"
+  }
+  return $master
+}
+
+# A register clock pin below a gate, down the first buffer of each level,
+# and that first buffer: {clock-pin root-buffer}
+proc gated_sink {inst} {
+  set net  [[$inst findITerm GCLK] getNet]
+  set root NULL
+  for {set level 0} {$level < 20} {incr level} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load   [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        return [list $iterm $root]
+      }
+      if {$next eq "NULL" && [string match BUF* $master]} {
+        set next $load
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    if {$root eq "NULL"} {
+      set root $next
+    }
+    set net [[$next findITerm Y] getNet]
+  }
+  error "no register found below [$inst getName]"
+}
+
+set port_gates {}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "ENA"} {
+    continue
+  }
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set name [[$inst getMaster] getName]
+  if {![regexp {^ICGx\w+_ASAP7_75t_R$} $name]} {
+    error "port path ends on the enable of [$inst getName], a gate $name, not an RVT clock gate"
+  }
+  if {[lsearch -exact $port_gates $inst] < 0} {
+    lappend port_gates $inst
+  }
+}
+if {[llength $port_gates] == 0} {
+  error "no clock gate found on a port path"
+}
+
+foreach inst $port_gates {
+  set name  [[$inst getMaster] getName]
+  lassign [gated_sink $inst] sink root
+  if {$root eq "NULL"} {
+    error "no buffer between [$inst getName] and its registers"
+  }
+  set root_name [[$root getMaster] getName]
+  set built [clock_arrivals $sink]
+  set clock [$inst findITerm CLK]
+  set net   [$clock getNet]
+
+  # The delay cell sits by the gate, on a clock net of its own.
+  set buffer [odb::dbInst_create $block [find_master [lindex $port_gate_delays 1]] \
+    "[$inst getName]_clkdly"]
+  set output [odb::dbNet_create $block "[$inst getName]_clkdly"]
+  $output setSigType CLOCK
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+
+  set best {}
+  foreach gate $port_gate_masters {
+    $inst swapMaster [find_master $gate]
+    foreach cell $port_gate_delays {
+      $clock disconnect
+      if {$cell eq "none"} {
+        $clock connect $net
+      } else {
+        $buffer swapMaster [find_master $cell]
+        $clock connect $output
+      }
+      foreach size [concat [list $root_name] $port_gate_roots] {
+        $root swapMaster [find_master $size]
+        set off [clock_shift $sink $built]
+        if {$best eq {} || abs($off) < abs([lindex $best 0])} {
+          set best [list $off $gate $cell $size]
+        }
+      }
+    }
+  }
+
+  lassign $best off gate cell size
+  $inst swapMaster [find_master $gate]
+  $root swapMaster [find_master $size]
+  $clock disconnect
+  if {$cell eq "none"} {
+    $clock connect $net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  } else {
+    $buffer swapMaster [find_master $cell]
+    $clock connect $output
+  }
+  lassign $built built_late built_early
+  lassign [clock_arrivals $sink] late early
+  puts [format "cts_post: %-56s %s to %s with %s ahead, %s to %s below, registers %.1f and %.1f ps at SS and FF as built, %+.1f and %+.1f ps" \
+    [$inst getName] $name $gate $cell $root_name $size $built_late $built_early \
+    [expr {$late - $built_late}] [expr {$early - $built_early}]]
+}
+
+detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
