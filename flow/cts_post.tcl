@@ -556,10 +556,11 @@ foreach inst $port_gates {
   set clock [$inst findITerm CLK]
   set net   [$clock getNet]
 
-  # The delay cell sits by the gate, on a clock net of its own.
+  # The delay cell sits by the gate, on a clock net of its own. Cell and net
+  # take different names, which the netlist would otherwise hold twice.
   set buffer [odb::dbInst_create $block [find_master [lindex $port_gate_delays 1]] \
     "[$inst getName]_clkdly"]
-  set output [odb::dbNet_create $block "[$inst getName]_clkdly"]
+  set output [odb::dbNet_create $block "[$inst getName]_dlyclk"]
   $output setSigType CLOCK
   lassign [$inst getLocation] x y
   $buffer setLocation $x $y
