@@ -765,24 +765,35 @@ whole tree from the pin, balanced to a skew bound of 25 ps, with LVT
 ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` buffers and its wires priced on M5.
 It copies a clock gate down to groups of its registers where that clocks the
 gate later, so that an enable from a port keeps more of the cycle. In layout
-R38 (commit ec27624, the flow of this document) the tree has 2,423 buffers
-besides the 11 SRAM clock buffers of section 9.2, the insertion delay at the
-flops is 387.0 to 433.5 ps at SS (mean 403.0 ps) and 237.8 to 284.0 ps at FF
-(mean 249.6 ps), and the skew at the flops is 46.5 ps at SS and 46.3 ps at
-FF. With ``BUFx12f`` alone (R19, release 1.1) the tree had 2,715 buffers and
-70.4 ps of skew at SS. The block's aim of 40 ps is not met. The record of
-the tree's changes is ``runs/layout_r20_r40.rst``.
+R52 (commit 70c1383, the flow of this document) the tree has 2,423 buffers
+besides the 11 SRAM clock buffers of section 9.2 and the two delay buffers
+ahead of port clock gates, the insertion delay at the flops is 387.5 to
+438.8 ps at SS (mean 403.5 ps) and 237.4 to 280.9 ps at FF (mean 249.8 ps),
+and the skew at the flops is 51.4 ps at SS and 43.5 ps at FF. With
+``BUFx12f`` alone (R19, release 1.1) the tree had 2,715 buffers and 70.4 ps
+of skew at SS. The block's aim of 40 ps is not met. The records of the
+tree's changes are ``runs/layout_r20_r40.rst`` and
+``runs/layout_r41_r52.rst``.
 
 Each lane's output stage has a port clock gate, whose enable comes from
 ``cp_ready`` in the same cycle and is checked against the gate's own clock.
-That clock arrives well before the flops' mean, so the path has the input
-budget less the gate's lead. In R19 the earliest port gate was clocked
-168.5 ps before the port registers' mean at SS, and the block's worst setup
-slack was +40.8 ps. In R38 the earliest, lane 0's, is clocked 201.3 ps
-before it (18.5 ps earlier than R19's earliest gate, against a port mean
-14.3 ps later), and the path from ``cp_ready[0]`` to its enable is the
-block's worst at +20.1 ps, below the setup margin of 24.7 ps. R38 is
-therefore not released (``runs/layout_r20_r40.rst``, section 8).
+That clock arrives a branch before the port registers, so the path has the
+input budget less the gate's lead. In R38, whose tree R52 keeps, lane 0's
+gate was clocked 201.3 ps before the port registers' mean at SS, and the
+path from ``cp_ready[0]`` to its enable was the block's worst at +20.1 ps,
+below the setup margin of 24.7 ps, with the RVT gate's enable setup time of
+67 ps. So after the tree and its repair, each clock gate whose enable an
+input port reaches takes an LVT or SLVT gate (enable setup 41 to 54 or 34 to
+49 ps at SS over the same slews, against 57 to 67 ps in RVT), with or
+without a ``BUFx2`` ahead of its clock pin, and with the first tree buffer
+below it resized, chosen so that a register below the gate keeps its
+arrivals as built at SS and FF; a faster gate alone would clock the lane's
+port registers earlier, and their hold margins are a few picoseconds
+(``flow/cts_post.tcl``). In R52 lanes 0 and 2 have an ``ICGx1`` in LVT and
+lane 1 an ``ICGx2`` in SLVT, lanes 0 and 1 with a ``BUFx2`` ahead; the
+registers below lie within 3.8 ps of their arrivals as built, and the
+earliest gate is clocked 179.1 ps before the port mean. The flow reads
+setup at SS at +37.9 ps, and its worst path is no longer a port path.
 
 The plan's balanced trunk is built by ``flow/clock_trunk.tcl`` when the flow
 is run with ``CLOCK_TRUNK=1``: three levels of buffers at computed points
@@ -840,15 +851,15 @@ The layout does not place them there. The tree builder balances every
 leaf alike and ignores latencies asked for on pins, and the arrivals
 estimated after the tree put some input registers up to 69 ps late where
 the routed tree has them 16 ps late, so moves chosen on those estimates
-went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R38
-the header input registers lie 395.3 to 412.4 ps at SS against a flop mean
-of 403.0 ps, on average 2 ps after it. The port registers lie within 18.7 ps
-of their own mean at SS and 18.4 ps at FF (R19: 28.9 and 27.0 ps), inside
-the 30 ps window but not the 15 ps aim; the farthest are lane 0's
-registers that ``cp_ready[0]`` loads, up to 419.5 ps at SS, at the west end
-of the strip. Since hold is repaired on extracted wires only
-(section 9.3), the input-port paths take the buffers that the routed tree
-asks for: 1,613 in R38 (R19: 2,511).
+went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R52
+the header input registers lie 396.3 to 413.5 ps at SS against a flop mean
+of 403.5 ps, on average about 2 ps after it. The port registers lie within
+16.4 ps of their own mean at SS and 16.7 ps at FF (R38: 18.7 and 18.4 ps,
+R19: 28.9 and 27.0 ps), inside the 30 ps window but not the 15 ps aim; the
+farthest are lane 0's registers that ``cp_ready[0]`` loads, 387.5 to
+416.8 ps at SS, at the west end of the strip. Since hold is repaired on
+extracted wires only (section 9.3), the input-port paths take the buffers
+that the routed tree asks for: 1,541 in R52 (R19: 2,511).
 
 9.2 SRAM clock taps
 -------------------
@@ -861,7 +872,8 @@ estimated wires: input and output hold over 12 ps, and input and output
 setup over 60 ps, each counted up to 25 ps. An SRAM input needs about
 50 ps of hold, so most macros are clocked ahead of their flops. In R38 the
 SRAMs are clocked 265.3 to 415.7 ps after the pin at SS, against a flop
-mean of 403.0 ps, and the SRAM paths take 552 hold buffers (R19: 1,306). Taps
+mean of 403.0 ps, and the SRAM paths take 552 hold buffers (R19: 1,306;
+R52, whose taps are R38's: 595). Taps
 chosen on wires estimated by the extraction rules took fewer (370 in run
 R36), but the routed tree came out 12 ps wider.
 
@@ -876,7 +888,8 @@ extracted, and the repair at that step put in 7,165 hold buffers against
 that picture (``runs/clock_r19.rst``). After the tree, the estimate put
 input registers up to 69 ps late where routing has them 16 ps late, and a
 repair there gave their paths 30 to 46 ps of routed hold slack where 8 ps
-would do (run R24). In R38 the hold buffers number 4,215 (R19: 13,200).
+would do (run R24). In R52 the hold buffers number 4,615 (R38: 4,215; R19:
+13,200).
 
 10. Scan
 ========
@@ -891,7 +904,7 @@ buffers on shift links from 10,901 in R9 to 3,397. Since commit 8e898b4 the
 leaves of a chain are taken latest first, by their arrival estimated after
 the tree, so that a link between two leaves launches from the later one and
 captures on the earlier one, and the skew that it crosses adds to its hold
-margin. The shift links of R38 take 1,155 hold buffers, against 3,057 in
+margin. The shift links of R52 take 1,144 hold buffers, against 3,057 in
 R19, which took its leaves in the order they first appeared and also
 repaired hold after global routing (section 9.3). The chains are balanced
 within one flop. Each chain runs from ``scan_in[c]`` on the north edge to
@@ -972,8 +985,12 @@ section 3.2, whose netlist of 99,255 cells and 39,512 flops starts at
 48.67% in the same outline (layout R14), and last at commit f06c709. Its
 netlist of 99,677 cells and 40,065 flops starts at 48.96% and ends at
 52.8% after routing in layout R19 of release 1.1 (``runs/layout_r14_r19.rst``),
-and at 51.9% in layout R38 (commit ec27624), which has 8,985 fewer hold
-buffers (``runs/layout_r20_r40.rst``).
+and at 52.3% in layouts R38 (commit ec27624) and R52 of release 1.2
+(commit 70c1383), which have 8,985 and 8,585 fewer hold buffers
+(``runs/layout_r20_r40.rst``, ``runs/layout_r41_r52.rst``). The routed
+figure is the final report's design area, 38,991 um2 in R52, over the
+core's 74,601 um2. The 51.9% given earlier for R38 does not match its
+final report (38,995 um2, 52.3%), and where it was read was not found.
 
 11.3 Arrangement
 ----------------

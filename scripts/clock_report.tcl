@@ -289,10 +289,12 @@ close $buffers
 # Summary
 # ------------------------------------------------------------------
 
+# Tree buffers, the SRAM clock buffers (*_clkbuf) and the delay cells ahead
+# of the port clock gates (*_clkdly)
 set clock_buffers 0
 foreach inst [$block getInsts] {
   if {[string match clkbuf* [$inst getName]] || [string match clk_* [$inst getName]] \
-      || [string match *_clkbuf [$inst getName]]} {
+      || [string match *_clkbuf [$inst getName]] || [string match *_clkdly [$inst getName]]} {
     incr clock_buffers
   }
 }
