@@ -245,8 +245,8 @@ the block has no clock mux. The two clocks must never run together, and the
 controller must stop ``clk`` while it changes from one to the other.
 
 The block's tree starts at the ``clk`` pin. Its insertion delay at each corner
-is given in the following table, for layout R19 of release 1.1 (commit
-6451cea), from ``make check-layout`` in the release run. The mean arrival is
+is given in the following table, for layout R52 of release 1.2 (commit
+70c1383), from ``make check-layout`` in the release run. The mean arrival is
 that of all flops, and the port registers are held within 30 ps of their own
 mean.
 
@@ -254,14 +254,17 @@ mean.
 Corner  Flops                  Mean arrival  Port registers  SRAM clock pins
                                              off their mean
 ======  =====================  ============  ==============  ===============
-SS      367 to 438 ps          394 ps        28.9 ps         254 to 368 ps
-FF      215 to 278 ps          235 ps        27.0 ps         163 to 238 ps
+SS      388 to 439 ps          404 ps        16.4 ps         264 to 414 ps
+FF      237 to 281 ps          250 ps        16.7 ps         179 to 267 ps
 ======  =====================  ============  ==============  ===============
 
 The check-layout script runs at SS and FF only. The skew across all flops
-is 70.4 ps at SS and 63.0 ps at FF in R19, against 36.5 and 29.6 ps in
-layout R12 of release 1.0. Lane 0's port registers are clocked up to 28 ps
-after the others, within the 30 ps window. Each SRAM has a clock buffer of its own,
+is 51.4 ps at SS and 43.5 ps at FF in R52, against 70.4 and 63.0 ps in
+layout R19 of release 1.1 and 36.5 and 29.6 ps in layout R12 of release
+1.0. Lane 0's port registers, which ``cp_ready[0]`` loads, are clocked 387.5
+to 416.8 ps at SS, the widest of the port groups, within the 30 ps window.
+The port clock gates are LVT or SLVT cells whose enables are timed against
+their own clock pins (specification section 9). Each SRAM has a clock buffer of its own,
 fed from the net of the tree that leaves its paths the most margin
 (``runs/closure_t1_r12.rst``), so most SRAM clock pins lie ahead of the
 flops. Only the block's own paths reach the SRAMs. The top level balances its
@@ -271,24 +274,23 @@ clock tree path arcs.
 5. Hold margin
 ==============
 
-The block's hold slack in the release run of release 1.1 (layout R19,
-commit 6451cea) is given in the following table. Shift mode has the same
-worst paths and figures.
+The block's hold slack in the release run of release 1.2 (layout R52,
+commit 70c1383) is given in the following table, in the functional mode.
 
 ======  ==========  ==================================================================
 Corner  Hold slack  Worst path
 ======  ==========  ==================================================================
-FF      +10.1 ps    ``hdr_desc[36]`` to the data input of
-                    ``u_input_stage.desc_q[36]``
-TT      +19.8 ps    ``u_copy_scheduler.g_fetch[2].u_edit_fetch.head_place[1]`` to
-                    ``g_buffer[1].taken_q[0]`` of the same edit fetch
-SS      +28.8 ps    ``u_edit_bank[1].u_bank.u_sram.u_macro`` to an entry register of
-                    edit fetch 1
+FF      +12.7 ps    ``u_copy_scheduler.head_q[1]`` to
+                    ``u_copy_scheduler.copies_q[0][0]``
+TT      +20.1 ps    ``u_copy_scheduler.g_issue[1].valid_q`` to
+                    ``g_issue[2].valid_q`` of the copy scheduler
+SS      +22.8 ps    ``u_header_store.g_bank[1].u_sram.u_macro`` to a stage register
+                    of the copy scheduler
 ======  ==========  ==================================================================
 
 When a chip is timed flat, with the block's netlist and parasitics read into
 the top, hold inside a block is expected to read 4 to 6 ps worse than in the
-block's own run. At +10.1 ps at FF the block keeps 4.1 to 6.1 ps of hold
+block's own run. At +12.7 ps at FF the block keeps 6.7 to 8.7 ps of hold
 after that loss. The block has not been timed flat.
 
 6. Reset
@@ -327,9 +329,9 @@ lane may be stalled on its own.
 
 The block has 32 scan chains, from ``scan_in[c]`` on the north edge to
 ``scan_out[c]`` on the south edge. They hold the 40,065 flops in chains of
-1,252 or 1,253 (layout R19, commit 6451cea), so one load takes about
+1,252 or 1,253 (layout R52, commit 70c1383), so one load takes about
 12.5 us at the 100 MHz shift clock. Chain 0 inverts the shifted data, and
-chains 1 to 31 do not. The scan shift simulation of R19's routed netlist,
+chains 1 to 31 do not. The scan shift simulation of R52's routed netlist,
 in the release run, shifts a pattern through every chain.
 
 ``scan_en`` is high in shift, with the shift clock on ``clk``, and must be
@@ -360,16 +362,20 @@ against the block's outline, and the drop at every two-row offset must meet
 the 2.4% limit.
 
 The IR runs give the figures in the following table, at the peak workload's
-power at TT. The planned offset and the single row ran on layout R19 of
-release 1.1, the release of record (127.4 mW). The other two-row offsets
-ran on layout R38 (commit ec27624), a layout of the same netlist, outline
-and grid whose clock tree and hold buffers differ (126.3 mW), and the x
-shift ran on R19 too, alone and with the rows at y = 59 and 109 um. ``doc/ir_report.rst`` has the details.
+power at TT. The planned offset and the single row ran on layout R52 of
+release 1.2, the release of record (126.2 mW), and on layout R19 of
+release 1.1 (127.4 mW). The other two-row offsets ran on layout R38
+(commit ec27624), which has R52's netlist, outline, grid and clock tree
+(126.3 mW), and the x shift ran on R19 too, alone and with the rows at y =
+59 and 109 um. They were not run on R52. ``doc/ir_report.rst`` has the
+details.
 
 =============================  ======  ===========  ========  ======  ===============  ===============  =====
 Case                           Layout  Run          Commit    Bumps   VDD drop         VSS drop         Limit
                                                               a rail
 =============================  ======  ===========  ========  ======  ===============  ===============  =====
+two rows as planned            R52     release 1.2  70c1383   12      1.89%, 13.2 mV   1.77%, 12.4 mV   2.4%
+one row at y = 25 um           R52     release 1.2  70c1383   6       3.78%, 26.5 mV   3.17%, 22.2 mV   2.4%
 two rows as planned            R19     release 1.1  6451cea   12      1.80%, 12.6 mV   1.71%, 11.9 mV   2.4%
 two rows, x shift              R19     r19_x10      6451cea   11      2.11%, 14.7 mV   2.07%, 14.5 mV   2.4%
 two rows, x shift, y = 59 um   R19     r19_x10_y59  6451cea   11      2.60%, 18.2 mV   2.25%, 15.7 mV   2.4%
@@ -384,18 +390,19 @@ one row at y = 25 um           R19     release 1.1  6451cea   6       3.86%, 27.
 The x shift puts the strip's west end 59.9 um from the first bump of each
 rail. Every two-row case run on R38 meets the limit, but the worst of them,
 the x shift with rows at y = 59 and 109 um, reads 2.38% on VDD, 0.02%
-under it. On R19, the release of record, the same case reads 2.60% on VDD,
-over the limit, at a clock buffer of lane 2's output stage on the south
-edge, 51 um below the lower row, with 68 pins over the limit. The grid has
-not been improved for it. Until it is, the array must stand at the planned
-offset or at one checked against these figures, and the x shift with the
-rows at the top of the band is not allowed over release 1.1. The planned
-offset leaves the most margin of the cases run.
+under it, and R52 reads as R38 on VDD at the planned offset (1.89%). On
+R19, release 1.1, the same case reads 2.60% on VDD, over the limit, at a
+clock buffer of lane 2's output stage on the south edge, 51 um below the
+lower row, with 68 pins over the limit. The grid has not been improved for
+it, and R52's own offset cases have not run. Until they have, the array
+must stand at the planned offset or at one checked against these figures,
+and the x shift with the rows at the top of the band is not allowed over
+release 1.1. The planned offset leaves the most margin of the cases run.
 
 The one-row case still exceeds the limit on both rails after the grid change
 of 6983ac2. In R12 the worst drop lay in the eastern half of the strip, at
-lane 2's tunnel bank on VDD and beside edit bank 2 on VSS; its place in R19
-was not read. Two rows of bumps over the outline therefore remain a
+lane 2's tunnel bank on VDD and beside edit bank 2 on VSS; in R52 it lies
+at lane 2's tunnel bank on VDD and at the group table's SRAM on VSS. Two rows of bumps over the outline therefore remain a
 condition of integration. The one-row figure is kept as the case of a top
 level that gives a row of sites over the block to other use.
 
@@ -406,15 +413,15 @@ feed points on M9 to the cell and macro pins. The package and the bumps are
 outside that limit and belong to the chip's own budget.
 
 =================  ======================================  ===========  ==============
-Level              Path                                    Share        Used (R19)
+Level              Path                                    Share        Used (R52)
 =================  ======================================  ===========  ==============
-block grid         M9 feed points to cell and macro pins   2.4%         1.80% (VDD)
+block grid         M9 feed points to cell and macro pins   2.4%         1.89% (VDD)
 chip top level     none, the bumps stand over the outline  0            none
 package and bumps  outside the on-die limit                chip budget  not analysed
 =================  ======================================  ===========  ==============
 
-The block leaves 0.60% of the limit unused in release 1.1 with the planned
-offset, as margin on power figures that are estimates (section 10). The top
+The block leaves 0.51% of the limit unused in release 1.2 with the planned
+offset (0.60% in release 1.1), as margin on power figures that are estimates (section 10). The top
 level has no share, so it must put no grid of its own between the bumps and
 the block. If it needs a share, that must come out of what the block leaves
 at the offset that the chip uses, and the block must then be checked again

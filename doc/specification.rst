@@ -1164,11 +1164,12 @@ corner. The IR runs report the drop with the planned two rows, with two
 rows at the other offsets of section 14.2, and with the row at y = 25 um
 alone. Every two-row case must meet the 2.4% limit, and the planned one the
 block's aim of 2.16%; the figures are recorded in ``runs/`` and
-``doc/ir_report.rst``. With the planned offset layout R19 drops 1.80% on
-VDD and 1.71% on VSS. At the other two-row offsets run, the worst is the
-array shifted in x with rows at y = 59 and 109 um: 2.38% on VDD in layout
-R38, 0.02% under the limit, and 2.60% in R19, over it. The single row drops 3.86% and
-3.17% in R19, over the limit.
+``doc/ir_report.rst``. With the planned offset layout R52 of release 1.2
+drops 1.89% on VDD and 1.77% on VSS (R19: 1.80% and 1.71%). At the other
+two-row offsets run, the worst is the array shifted in x with rows at y =
+59 and 109 um: 2.38% on VDD in layout R38, which has R52's tree and grid,
+0.02% under the limit, and 2.60% in R19, over it. The other offsets have not run on R52. The single
+row drops 3.78% and 3.17% in R52 (R19: 3.86% and 3.17%), over the limit.
 
 15. Vt mix
 ==========
