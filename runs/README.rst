@@ -54,9 +54,21 @@ R34    23f6287   GDS                  +17.7      0.0        +12.9 ps  3272      
 R35    aa201c9   GDS                  +37.0      0.0        +12.7 ps  3409        0      R30 again, clean checkout
 R36    working   GDS                  +28.6      0.0        +12.6 ps  3666        0      hold after routing only
 R37    working   GDS                  +25.9      0.0        +12.9 ps  3210        0      R24, hold after routing only
-R38    ec27624   GDS                  +25.9      0.0        +12.9 ps  3210        0      1.2 candidate, 51.9% routed
+R38    ec27624   GDS                  +25.9      0.0        +12.9 ps  3210        0      1.2 candidate, 52.3% routed
 R39    eb000ed   GDS                  -11.8      -          +12.3 ps  3640        0      port gates in 48s, trial
 R40    eb000ed   GDS                  +16.0      -          +13.7 ps  4605        0      port gates in 160s, trial
+R41    working   GDS                  +34.8      0.0        +8.6 ps   3537        0      gates in SLVT before tree
+R42    working   GDS                  +35.2      0.0        +13.6 ps  4694        0      two tree buffer sizes
+R43    working   GDS                  +37.4      0.0        +13.7 ps  3462        0      one tree buffer size
+R44    working   GDS                  +37.0      0.0        +13.1 ps  3507        0      slew aim 50 ps
+R45    working   GDS                  +27.5      0.0        +12.3 ps  3332        0      gates in SLVT after tree
+R46    working   GDS                  +31.8      0.0        +12.6 ps  3004        0      gates with delay, pre-repair
+R47    working   GDS                  +31.8      0.0        +12.6 ps  3004        0      R46, more area for setup
+R48    working   GDS                  +38.2      0.0        +12.9 ps  2978        0      gates after the repair
+R49    working   GDS                  +37.1      0.0        +12.9 ps  3269        0      gate sizes by SS
+R50    working   GDS                  +37.1      0.0        +12.9 ps  3269        0      gate sizes by SS and FF
+R51    working   GDS                  +36.3      0.0        +12.8 ps  3420        0      buffer below the gate too
+R52    70c1383   GDS                  +37.9      0.0        +12.8 ps  3478        0      release 1.2, 52.3% routed
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 Trials T1 to T5 ran the flow's working tree on R9's netlist, and R10 to R12
@@ -76,7 +88,11 @@ of commit eb000ed, with the options that
 first global route's last pass, before the repair that follows it (R19:
 934 on that count). R38 was made from a clean checkout by ``make signoff
 RECORD=1``; it passes sign-off but misses the block's setup margin, so
-release 1.1 stays the release of record.
+release 1.1 stays the release of record. R41 to R51 ran working trees of
+commit c00ecb4 on a copy of R38's build, from the clock tree on, with the
+changes that ``layout_r41_r52.rst`` gives. R52 ran the flow of commit
+a51ce3e as a trial and was made again by the release runs of commit
+70c1383, which names one net apart from its cell and came out the same.
 
 R2 ran on netlists of the RTL before the commits that shortened its long
 paths, so its figures are those of the working tree at the time and are not
@@ -115,6 +131,9 @@ The records are:
 * ``layout_r20_r40.rst`` (R20 to R40): the clock tree, scan order and hold
   repair tried for release 1.2, with cells, buffers by class, insertion,
   skew, port registers and power for R19 and each run.
+* ``layout_r41_r52.rst`` (R41 to R52): the port clock gates changed for the
+  setup margin, the clock power attempts, and the candidate R52, with the
+  same figures and the clock power estimate of ``make clock-power``.
 
 From R6 on, setup and hold are the flow's final report on extracted wires
 with propagated clocks, DRC is the detailed router's count, and overflow is
@@ -141,8 +160,14 @@ The sign-off runs of the routed layout are excerpted in these files:
 * ``signoff_r38.txt``: the sign-off run of the release 1.2 candidate R38
   from a clean checkout of commit ec27624, with the IR cases at other
   offsets of the bump array.
-* ``routed.png``: the routed layout R19, drawn by ``flow/picture.tcl`` from
-  its DEF and scaled to 1,600 pixels.
+* ``release_1.2.txt``: the release runs of commit 70c1383 on layout R52,
+  in one clean checkout with the locked limits beside it, which wrote
+  ``signoff.csv``, with the one-row IR case and the hand-off checks.
+* ``routed.png``: the routed layout R52 of release 1.2, drawn by
+  ``flow/picture.tcl`` from its DEF and scaled to 1,600 pixels.
+* ``ir_map_vdd.png`` and ``ir_map_vss.png``: the drop of each rail in
+  release 1.2's sign-off run, drawn by ``scripts/ir_map.py``
+  (``doc/ir_report.rst``, section 4.2).
 
 Make targets
 ============

@@ -22,7 +22,8 @@ The figures come from:
   ``runs/layout_r20_r40.rst``: cells, clock buffers (without the 11 SRAM
   clock buffers), insertion and skew at the flops, the port registers'
   distance from their mean, hold buffers by class.
-- ``make clock-power`` (``scripts/clock_power.tcl``, commit 2dff793): the
+- ``make clock-power`` (``scripts/clock_power.tcl``, commit 2dff793), run
+  with ``CLOCK_POWER_ACTIVITY`` set to R38's sign-off activity file: the
   clock network's power at TT on the flow's extraction, with the
   activities that R38's sign-off run gave each clock gate's enable and
   output. It reads R19 at 9.710 mW and R38 at 9.833 mW, 3.1% and 3.0% over
@@ -33,7 +34,7 @@ The figures come from:
   over capacity after the first global route's last pass).
 
 R41 to R43 ran before ``make clock-power`` existed, and their builds were
-overwritten before it was run: their clock power is the first screening
+deleted before it was run: their clock power is the first screening
 (tree cells named ``clk*``, no SRAM clock buffers, activities at the gates'
 outputs only), which read R19 at 9.422 mW and R38 at 9.545 mW. Their
 overflow is read from the flow's own log. The same screening is given for the later runs where
