@@ -127,7 +127,7 @@ place-detail: $(FLOW_WORK)/detail.done
 # ------------------------------------------------------------------
 
 CTS_INPUTS   := flow/cts_pre.tcl flow/cts_post.tcl flow/clock_trunk.tcl flow/netlist.tcl
-ROUTE_INPUTS := $(PNR_ROUTE_HOOK) flow/grt_post.tcl
+ROUTE_INPUTS := $(PNR_ROUTE_HOOK) flow/grt_post.tcl flow/clock_balance.tcl
 FINAL_INPUTS := flow/final_pre.tcl flow/port_check.tcl
 
 FINAL_DEF  := $(FLOW_RESULTS)/6_final.def
@@ -154,7 +154,8 @@ $(FLOW_WORK)/route.stamp: $(FLOW_WORK)/cts.done FORCE
 $(FLOW_WORK)/route.done: $(FLOW_WORK)/route.stamp
 	rm -f $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_*
 	$(FLOW) do-5_1_grt
-	$(FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) do-5_2_route
+	$(FLOW) POST_DETAIL_ROUTE_TCL=$(PNR_ROUTE_HOOK) CLOCK_BALANCE_TCL=$(abspath flow/clock_balance.tcl) \
+	  do-5_2_route
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	cat $(FLOW_WORK)/route.stamp > $@
 
