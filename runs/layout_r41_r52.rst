@@ -9,9 +9,10 @@ margin: its worst path at SS ran from ``cp_ready[0]`` to the enable of lane
 The runs below start from R38's netlist, floorplan and placement (a copy of
 its build), and redo the clock tree step and all that follows. They change
 the port clock gates after the tree, and the tree builder's settings for the
-clock power. R52 is the candidate for release 1.2: first a trial of commit
-a51ce3e, then made again from a clean checkout of commit 70c1383 by the
-release runs (section 7). 70c1383 names the net after each delay buffer
+clock power. R52 was the candidate for release 1.2: first a trial of
+commit a51ce3e, then made again from a clean checkout of commit 70c1383 by
+a sign-off run (section 7). R53 (``runs/layout_r53.rst``) adds the routed
+clock balance to R52's flow and is the layout of release 1.2. 70c1383 names the net after each delay buffer
 apart from the buffer, which a51ce3e had named alike, so that the netlist
 declared the name twice and the sign-off command's equivalence check
 stopped on it; the two builds are the same cell for cell.
@@ -219,18 +220,22 @@ The overflow before detailed routing is 2,978 to 4,694 tracks in these
 runs (R38 3,210, R19 934). The detailed router cleared it in every run with
 no violation. The margin of no overflow before detailed routing is not met.
 
-7. Release runs of R52
+7. Sign-off run of R52
 ======================
 
 From a clean checkout of commit 70c1383 beside the locked limits, the flow
 rebuilt R52 from synthesis; its final netlist is R52's trial netlist but for
 the name of the two delay buffers' nets. ``make signoff RECORD=1`` then
-ran the project's checks and the sign-off command, and ``make release`` the
-sign-off command with its release bars on the same build
-(``runs/release_1.2.txt``). A first attempt at both side by side ran out
-of memory when both reached the power check's activity simulation, and the
-release run was stopped and started again, with three jobs, once the
-sign-off run had passed its power and IR checks.
+ran the project's checks and the sign-off command: SIGNOFF PASS, 28
+passed. ``make release``, started beside it, ran out of memory when both
+runs reached the power check's activity simulation, was started again with
+three jobs, and had passed every check up to routing when the machine was
+replaced; the build went with it. The same commit was built again on the
+new machine, where the flow repeated R52 (124,788 cells, setup +37.89 ps,
+hold +12.84 ps), and both runs were started again and stopped after 15
+minutes, once R53 had met the skew and port-register targets; R52's
+release runs were not made again. Its excerpts below come from the first
+sign-off run, whose output is not kept.
 
 Sign-off's figures for R52 against R38 and R19 are given in the following
 table.
