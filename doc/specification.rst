@@ -764,16 +764,19 @@ Clock          Mode    Period    Source
 whole tree from the pin, balanced to a skew bound of 25 ps, with LVT
 ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` buffers and its wires priced on M5.
 It copies a clock gate down to groups of its registers where that clocks the
-gate later, so that an enable from a port keeps more of the cycle. In layout
-R52 (commit 70c1383, the flow of this document) the tree has 2,423 buffers
-besides the 11 SRAM clock buffers of section 9.2 and the two delay buffers
-ahead of port clock gates, the insertion delay at the flops is 387.5 to
-438.8 ps at SS (mean 403.5 ps) and 237.4 to 280.9 ps at FF (mean 249.8 ps),
-and the skew at the flops is 51.4 ps at SS and 43.5 ps at FF. With
-``BUFx12f`` alone (R19, release 1.1) the tree had 2,715 buffers and 70.4 ps
-of skew at SS. The block's aim of 40 ps is not met. The records of the
-tree's changes are ``runs/layout_r20_r40.rst`` and
-``runs/layout_r41_r52.rst``.
+gate later, so that an enable from a port keeps more of the cycle. After
+detailed routing, the flavours of some of the tree's cells are changed to
+bring the routed arrivals together (section 9.4). In layout R53 (commit
+b732fe4, the flow of this document) the tree has 2,423 buffers besides the
+11 SRAM clock buffers of section 9.2 and the two delay buffers ahead of
+port clock gates, the insertion delay at the flops is 388.7 to 421.7 ps at
+SS (mean 402.4 ps) and 238.1 to 273.9 ps at FF (mean 249.5 ps), and the
+skew at the flops is 33.0 ps at SS and 35.8 ps at FF, within the block's
+aim of 40 ps. The same tree without the routed balance (R52) had 51.4 and
+43.5 ps, and the tree of ``BUFx12f`` alone (R19, release 1.1) 2,715
+buffers and 70.4 ps at SS. The records of the tree's changes are
+``runs/layout_r20_r40.rst``, ``runs/layout_r41_r52.rst`` and
+``runs/layout_r53.rst``.
 
 Each lane's output stage has a port clock gate, whose enable comes from
 ``cp_ready`` in the same cycle and is checked against the gate's own clock.
@@ -789,11 +792,12 @@ without a ``BUFx2`` ahead of its clock pin, and with the first tree buffer
 below it resized, chosen so that a register below the gate keeps its
 arrivals as built at SS and FF; a faster gate alone would clock the lane's
 port registers earlier, and their hold margins are a few picoseconds
-(``flow/cts_post.tcl``). In R52 lanes 0 and 2 have an ``ICGx1`` in LVT and
-lane 1 an ``ICGx2`` in SLVT, lanes 0 and 1 with a ``BUFx2`` ahead; the
-registers below lie within 3.8 ps of their arrivals as built, and the
-earliest gate is clocked 179.1 ps before the port mean. The flow reads
-setup at SS at +37.9 ps, and its worst path is no longer a port path.
+(``flow/cts_post.tcl``). In R52 and R53 lanes 0 and 2 have an ``ICGx1`` in
+LVT and lane 1 an ``ICGx2`` in SLVT, lanes 0 and 1 with a ``BUFx2`` ahead;
+the registers below lie within 3.8 ps of their arrivals as built, and in
+R53 the earliest gate is clocked 179.3 ps before the port mean. The flow
+reads setup at SS at +35.5 ps in R53, and its worst path is not a port
+path.
 
 The plan's balanced trunk is built by ``flow/clock_trunk.tcl`` when the flow
 is run with ``CLOCK_TRUNK=1``: three levels of buffers at computed points
@@ -801,7 +805,13 @@ along the strip, eight taps at equal wire length from the pin, and the tree
 builder working only below the taps and the clock gates. The tree builder
 then balances each tap and each gated net on its own. In trial T5 the taps
 reached 69 to 167 ps and the registers lay 435 ps apart, far outside the
-30 ps port window, so the layout keeps the tree builder's whole tree.
+30 ps port window. The cause is the taps' loads: the trunk hands each tap
+the sinks of its stretch of the strip, and on R53's placement the eight
+taps took 1, 305, 824, 813, 2,378, 399, 227 and 0 of the 4,947 sinks on the
+clock port's net, with 35,437 flops behind clock gates whose trees come on
+top (trial T6, ``runs/layout_r53.rst``, section 4). Equal wire to every tap
+does not give equal arrivals under such loads, so the layout keeps the tree
+builder's whole tree, which balances by load and depth.
 
 Clock gates are ASAP7 ICG cells behind ``clock_gate``, one for each pipeline
 stage of each lane, one for each of a lane's four header slots, one for
@@ -851,15 +861,16 @@ The layout does not place them there. The tree builder balances every
 leaf alike and ignores latencies asked for on pins, and the arrivals
 estimated after the tree put some input registers up to 69 ps late where
 the routed tree has them 16 ps late, so moves chosen on those estimates
-went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R52
+went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R53
 the header input registers lie 396.3 to 413.5 ps at SS against a flop mean
-of 403.5 ps, on average about 2 ps after it. The port registers lie within
-16.4 ps of their own mean at SS and 16.7 ps at FF (R38: 18.7 and 18.4 ps,
-R19: 28.9 and 27.0 ps), inside the 30 ps window but not the 15 ps aim; the
-farthest are lane 0's registers that ``cp_ready[0]`` loads, 387.5 to
-416.8 ps at SS, at the west end of the strip. Since hold is repaired on
-extracted wires only (section 9.3), the input-port paths take the buffers
-that the routed tree asks for: 1,541 in R52 (R19: 2,511).
+of 402.4 ps, on average about 2 ps after it. The routed balance of section
+9.4 counts the port registers' distance from their mean, and in R53 they
+lie within 12.9 ps of it at SS and 13.1 ps at FF (R52: 16.4 and 16.7 ps,
+R19: 28.9 and 27.0 ps), inside the aim of 15 ps; the farthest are lane
+0's port registers, 388.8 to 413.5 ps at SS, at the west end of the
+strip. Since hold is repaired on extracted wires only (section 9.3), the
+input-port paths take the buffers that the routed tree asks for: 1,530 in
+R53 (R19: 2,511).
 
 9.2 SRAM clock taps
 -------------------
@@ -873,7 +884,7 @@ setup over 60 ps, each counted up to 25 ps. An SRAM input needs about
 50 ps of hold, so most macros are clocked ahead of their flops. In R38 the
 SRAMs are clocked 265.3 to 415.7 ps after the pin at SS, against a flop
 mean of 403.0 ps, and the SRAM paths take 552 hold buffers (R19: 1,306;
-R52, whose taps are R38's: 595). Taps
+R52 and R53, whose taps are R38's: 595 and 600). Taps
 chosen on wires estimated by the extraction rules took fewer (370 in run
 R36), but the routed tree came out 12 ps wider.
 
@@ -888,8 +899,29 @@ extracted, and the repair at that step put in 7,165 hold buffers against
 that picture (``runs/clock_r19.rst``). After the tree, the estimate put
 input registers up to 69 ps late where routing has them 16 ps late, and a
 repair there gave their paths 30 to 46 ps of routed hold slack where 8 ps
-would do (run R24). In R52 the hold buffers number 4,615 (R38: 4,215; R19:
-13,200).
+would do (run R24). In R53 the hold buffers number 4,661 (R52: 4,615; R38:
+4,215; R19: 13,200).
+
+9.4 Routed clock balance
+------------------------
+
+The tree builder balances its tree on wires priced on M5, to 24 ps of
+spread at SS in R52, but the routed wires move whole branches: the
+descriptor entries whose 64 flops lie over up to 126 um of the strip come
+10 to 21 ps later than estimated, and lane 0's port and skid branches 10 to
+12 ps earlier, so R52's routed tree spread 51.4 ps. Every cell of the tree
+comes in three flavours of one footprint, so after detailed routing, on
+extracted wires read for each corner and before the routed timing repair,
+``flow/clock_balance.tcl`` makes cells on the paths of the latest and
+earliest flops, and of the port register farthest from the port mean, one
+flavour faster or slower, a step at a time, each kept only where the
+spread at SS, half the spread at FF and a price on port registers past
+13 ps come down. No cell moves and no wire changes, and the routed repair
+then mends hold and setup against the new arrivals. Clock gates are only
+made faster, and the delay buffers ahead of the port clock gates keep
+their flavour. In R53 the step changed 41 of the tree's cells, 32 from LVT
+to SLVT and 9 from LVT to RVT, and the skew at the flops fell from 51.4 to
+33.0 ps at SS and from 43.5 to 35.8 ps at FF (``runs/layout_r53.rst``).
 
 10. Scan
 ========
@@ -904,7 +936,7 @@ buffers on shift links from 10,901 in R9 to 3,397. Since commit 8e898b4 the
 leaves of a chain are taken latest first, by their arrival estimated after
 the tree, so that a link between two leaves launches from the later one and
 captures on the earlier one, and the skew that it crosses adds to its hold
-margin. The shift links of R52 take 1,144 hold buffers, against 3,057 in
+margin. The shift links of R53 take 1,127 hold buffers, against 3,057 in
 R19, which took its leaves in the order they first appeared and also
 repaired hold after global routing (section 9.3). The chains are balanced
 within one flop. Each chain runs from ``scan_in[c]`` on the north edge to
@@ -985,10 +1017,10 @@ section 3.2, whose netlist of 99,255 cells and 39,512 flops starts at
 48.67% in the same outline (layout R14), and last at commit f06c709. Its
 netlist of 99,677 cells and 40,065 flops starts at 48.96% and ends at
 52.8% after routing in layout R19 of release 1.1 (``runs/layout_r14_r19.rst``),
-and at 52.3% in layouts R38 (commit ec27624) and R52 of release 1.2
-(commit 70c1383), which have 8,985 and 8,585 fewer hold buffers
-(``runs/layout_r20_r40.rst``, ``runs/layout_r41_r52.rst``). The routed
-figure is the final report's design area, 38,991 um2 in R52, over the
+and at 52.3% in layouts R38 (commit ec27624) and R53 of release 1.2
+(commit b732fe4), which have 8,985 and 8,539 fewer hold buffers
+(``runs/layout_r20_r40.rst``, ``runs/layout_r53.rst``). The routed
+figure is the final report's design area, 38,993 um2 in R53, over the
 core's 74,601 um2. The 51.9% given earlier for R38 does not match its
 final report (38,995 um2, 52.3%), and where it was read was not found.
 
@@ -1164,12 +1196,12 @@ corner. The IR runs report the drop with the planned two rows, with two
 rows at the other offsets of section 14.2, and with the row at y = 25 um
 alone. Every two-row case must meet the 2.4% limit, and the planned one the
 block's aim of 2.16%; the figures are recorded in ``runs/`` and
-``doc/ir_report.rst``. With the planned offset layout R52 of release 1.2
+``doc/ir_report.rst``. With the planned offset layout R53 of release 1.2
 drops 1.89% on VDD and 1.77% on VSS (R19: 1.80% and 1.71%). At the other
-two-row offsets run, the worst is the array shifted in x with rows at y =
-59 and 109 um: 2.38% on VDD in layout R38, which has R52's tree and grid,
-0.02% under the limit, and 2.60% in R19, over it. The other offsets have not run on R52. The single
-row drops 3.78% and 3.17% in R52 (R19: 3.86% and 3.17%), over the limit.
+two-row offsets the worst is the array shifted in x with rows at y = 59
+and 109 um: 2.3987% on VDD in R53 (16.79 mV), just inside the limit, and
+2.60% in R19, over it. The single row drops 3.78% and 3.17% in R53 (R19:
+3.86% and 3.17%), over the limit.
 
 15. Vt mix
 ==========
