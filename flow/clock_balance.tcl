@@ -29,12 +29,22 @@
 # the early one at FF, whose spreads run about 5% over the midway
 # arrivals that the layout check reads.
 #
+# Then the power recovery: an RVT buffer has about 4% less internal power
+# and input capacitance than the LVT one that the tree builder takes, so
+# each LVT buffer of the tree, the deepest first, is tried in RVT and kept
+# where the cost stays within 0.05 of the balanced tree's. On R53's flow
+# (trial T10) it kept 1,506 of 2,434 buffers in RVT: the clock network drew
+# 9.47 mW at TT against 9.60 mW, with the skew at 32.1 ps at SS. The whole
+# tree in RVT before the balance (trial T9) drew 9.21 mW but left 48.3 ps
+# of skew and lost setup.
+#
 # Settings from the environment:
 #   CLOCK_BALANCE_STEPS     most steps tried (default 400, 0 for none)
 #   CLOCK_BALANCE_PORT_AIM  port registers' distance from their mean above
 #                           which the cost rises (default 13 ps)
 #   CLOCK_BALANCE_EXTRACT   1 (default) to extract the routed wires first,
 #                           0 where the caller has read parasitics
+#   CLOCK_BALANCE_RECOVER   1 (default) for the power recovery, 0 for none
 
 proc cb_setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -369,6 +379,46 @@ proc clock_balance {} {
     $inst swapMaster [cb::master $base $vt]
     incr kept
   }
+  # Power recovery: each LVT tree buffer, the deepest first, is tried in
+  # RVT and kept where the cost does not rise above the balanced tree's.
+  if {[cb_setting CLOCK_BALANCE_RECOVER 1]} {
+    set depth_of {}
+    foreach inst $cb::cells {
+      set depth 0
+      set up $cb::parent($inst)
+      while {$up ne "NULL" && $up ne ""} {
+        incr depth
+        set up $cb::parent($up)
+      }
+      lappend depth_of [list $inst $depth]
+    }
+    set recovered 0
+    set ceiling [expr {$cost + 0.05}]
+    foreach entry [lsort -integer -decreasing -index 1 $depth_of] {
+      set inst [lindex $entry 0]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || [string match *_clkdly [$inst getName]]} {
+        continue
+      }
+      set parts [cb::split_master $master]
+      if {$parts eq {} || [lindex $parts 1] ne "L"} {
+        continue
+      }
+      $inst swapMaster [cb::master [lindex $parts 0] R]
+      lassign [cb::arrivals] try_late try_early
+      set try_cost [cb::cost $try_late $try_early]
+      if {$try_cost <= $ceiling} {
+        set cost $try_cost
+        set late $try_late
+        set early $try_early
+        incr recovered
+      } else {
+        $inst swapMaster [cb::master [lindex $parts 0] L]
+      }
+    }
+    puts "clock_balance: $recovered tree buffers recovered to RVT"
+  }
+
   lassign [cb::arrivals] late early
   puts [format "clock_balance: %d flops, %d port registers, %d tree cells; %d swaps kept, %d undone" \
     [llength $cb::flops] [llength $cb::ports] [llength $cb::cells] $kept $undone]
