@@ -71,8 +71,11 @@ R51    working   GDS                  +36.3      0.0        +12.8 ps  3420      
 R52    70c1383   GDS                  +37.9      0.0        +12.8 ps  3478        0      1.2 candidate, 52.3% routed
 T6     working   clock tree           -          -          -         -           -      trunk on R53's placement
 T7     working   GDS                  +36.8      0.0        +11.4 ps  3478        0      balance, mixed extraction
-R53    b732fe4   GDS                  +35.5      0.0        +12.8 ps  3478        0      release 1.2, routed balance
+R53    b732fe4   GDS                  +35.5      0.0        +12.8 ps  3478        0      1.2 candidate, routed balance
 T8     working   GDS                  +35.5      0.0        +12.8 ps  3478        0      R53, HB cells freed
+T9     working   GDS                  +6.1       0.0        +8.5 ps   3478        0      whole tree in RVT first
+T10    working   GDS                  +32.8      0.0        +12.9 ps  3478        0      balance with power recovery
+R54    8f69d72   GDS                  +32.8      0.0        +12.9 ps  3478        0      release 1.2, 52.2% routed
 =====  ========  ===================  =========  =========  ========  ==========  =====  ============================
 
 Trials T1 to T5 ran the flow's working tree on R9's netlist, and R10 to R12
@@ -96,13 +99,14 @@ release 1.1 stays the release of record. R41 to R51 ran working trees of
 commit c00ecb4 on a copy of R38's build, from the clock tree on, with the
 changes that ``layout_r41_r52.rst`` gives. R52 ran the flow of commit
 a51ce3e as a trial and was made again by the release runs of commit
-70c1383, which names one net apart from its cell and came out the same. T6 to T8 ran in the main build,
-T7 a working tree of commit b7f17e5 and T6 and T8 working trees of
-b732fe4: T6 the trunk of
+70c1383, which names one net apart from its cell and came out the same.
+T6 to T10 ran in the main build, T7 a working tree of commit b7f17e5 and
+the others working trees of b732fe4: T6 the trunk of
 ``flow/clock_trunk.tcl`` on R53's placement up to the tree, T7 the routed
 clock balance on a mixed extraction, T8 R53 with the delay cells freed for
-the routed hold repair. R53 was made by the release runs of commit b732fe4
-in a clean checkout.
+the routed hold repair, T9 the whole tree in RVT before the balance and
+T10 the balance with its power recovery. R53 and R54 were made by the
+release runs of commits b732fe4 and 8f69d72 in clean checkouts.
 
 R2 ran on netlists of the RTL before the commits that shortened its long
 paths, so its figures are those of the working tree at the time and are not
@@ -144,9 +148,10 @@ The records are:
 * ``layout_r41_r52.rst`` (R41 to R52): the port clock gates changed for the
   setup margin, the clock power attempts, and the candidate R52, with the
   same figures and the clock power estimate of ``make clock-power``.
-* ``layout_r53.rst`` (T6 to T8, R53): the routed tree read against the tree
-  step's estimate, the routed clock balance, the trunk read at its cause,
-  and the release 1.2 layout R53 with its release runs.
+* ``layout_r53.rst`` (T6 to T10, R53, R54): the routed tree read against
+  the tree step's estimate, the routed clock balance and its power
+  recovery, the trunk read at its cause, the candidate R53 and the release
+  1.2 layout R54, with their release runs.
 
 From R6 on, setup and hold are the flow's final report on extracted wires
 with propagated clocks, DRC is the detailed router's count, and overflow is
@@ -173,10 +178,12 @@ The sign-off runs of the routed layout are excerpted in these files:
 * ``signoff_r38.txt``: the sign-off run of the release 1.2 candidate R38
   from a clean checkout of commit ec27624, with the IR cases at other
   offsets of the bump array.
-* ``release_1.2.txt``: the release runs of commit b732fe4 on layout R53,
+* ``signoff_r53.txt``: the release runs of commit b732fe4 on the candidate
+  R53, which passed; R54 superseded it.
+* ``release_1.2.txt``: the release runs of commit 8f69d72 on layout R54,
   in one clean checkout with the locked limits beside it, which wrote
   ``signoff.csv``, with the one-row IR case and the hand-off checks.
-* ``routed.png``: the routed layout R53 of release 1.2, drawn by
+* ``routed.png``: the routed layout R54 of release 1.2, drawn by
   ``flow/picture.tcl`` from its DEF and scaled to 1,600 pixels.
 * ``ir_map_vdd.png`` and ``ir_map_vss.png``: the drop of each rail in
   release 1.2's sign-off run, drawn by ``scripts/ir_map.py``

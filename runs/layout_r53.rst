@@ -1,15 +1,18 @@
-===================================================
-Layout R53: the routed clock balance, and the trunk
-===================================================
+================================================================================
+Layouts R53 and R54: the routed clock balance, its power recovery, and the trunk
+================================================================================
 
 R52 (commit 70c1383, ``runs/layout_r41_r52.rst``) kept every margin but
 missed the skew target (51.4 ps at SS against 40 ps) and the port-register
 target (16.4 and 16.7 ps off their mean against 15 ps). This record reads
 the cause of both on R52's routed tree, gives the step that the flow takes
 for it from commit 7280f0a (``flow/clock_balance.tcl``, sourced by the
-route hook from commit b732fe4), and the layout R53 that it makes. R53 is
-the layout of release 1.2; its release runs are in section 5. Section 4
-reads the trunk of ``flow/clock_trunk.tcl`` (trial T5) at its cause.
+route hook from commit b732fe4), and the layout R53 that it makes, whose
+release runs passed (section 5). Section 6 adds the power recovery of
+commit 8f69d72, which puts most of the tree's buffers in RVT, and the
+layout R54 that it makes: R54 is the layout of release 1.2 (section 7).
+Section 4 reads the trunk of ``flow/clock_trunk.tcl`` (trial T5) at its
+cause.
 
 The figures come from:
 
@@ -184,6 +187,11 @@ the tree.
 5. Release runs of R53
 ======================
 
+These runs made R53 a candidate that passed every sign-off check; R54
+(section 6) then met more of the targets, and became release 1.2. The
+runs of R53 are kept in ``runs/signoff_r53.txt``.
+
+
 From a clean checkout of commit b732fe4 beside the locked limits, on a
 build of its own, the flow rebuilt R53 from synthesis (the main build's R53
 and T8 had the same cells, skew and slacks). ``make signoff RECORD=1`` ran
@@ -191,7 +199,7 @@ the project's checks and the sign-off command (SIGNOFF PASS, 28 passed),
 ``make release`` ran the sign-off command with its release bars on the
 same build, side by side (SIGNOFF PASS, 29 passed), and ``make
 ir-offsets`` and ``make handoff`` followed on the same build
-(``runs/release_1.2.txt``). Sign-off's figures for R53 against the targets
+(``runs/signoff_r53.txt``). Sign-off's figures for R53 against the targets
 of release 1.2 are given in the following table.
 
 =====================================  ==============  ===============  ===============  ===============  ======
@@ -231,3 +239,84 @@ and pins and 3.77 mW the internal power of its cells (the power check's
 ``power/instances.tsv``, summed over its clock group); an RVT tree, whose
 ``BUFx12f`` has about 4% less internal power and input capacitance than
 LVT, would take some 0.15 mW off the second part. It was not tried.
+
+6. Power recovery: T9, T10 and R54
+==================================
+
+Of R53's 9.60 mW of clock network power, 3.77 mW is the internal power of
+the tree's cells. The tree builder takes LVT buffers; the RVT ``BUFx12f``
+has 3 to 5% less internal power at TT over the same slews and 4% less input
+capacitance (2.34 against 2.44 fF). Two ways of using it were tried, both
+in the main build on R53's flow:
+
+- T9: every tree buffer in RVT before the balance (2,434 cells). The
+  balance then started from 74.2 ps of spread at SS (late arrivals, about
+  5% over midway) and stopped at 52.4 ps; the layout check read 48.3 ps of
+  skew at SS, port registers 24.0 ps off their mean, the flow's setup at SS
+  fell to +6.1 ps, and the clock network drew 9.21 mW (sign-off's power
+  check, run alone). An RVT buffer is slower by more on the long, loaded
+  nets than on the short ones, so the tree's balance does not survive a
+  change of every cell.
+- T10: the balance as in R53, then each LVT buffer, the deepest first,
+  tried in RVT and kept where the balance's cost stays within 0.05 of the
+  balanced tree's. It kept 1,506 buffers in RVT, and the layout check read
+  32.1 ps of skew at SS and 32.8 ps at FF, port registers 12.6 and 11.9 ps
+  off their mean. Sign-off's timing check, run alone, read +39.5 ps of
+  setup at SS and +12.7 ps of hold at FF, and its power check 9.47 mW for
+  the clock network and 126.03 mW in all. The routed repair put in fewer
+  hold buffers, and every class came within its target (SRAM outputs 120,
+  flop data 1,096).
+
+Commit 8f69d72 makes T10's recovery part of the balance. R54 is its
+layout, made by the release runs of section 7 in a clean checkout; it
+came out as T10, cell for cell in every figure read (124,556 cells, the
+same skew, port registers and hold census). Its tree has 1,515 cells in
+RVT, 887 in LVT and 34 in SLVT (by name, with the SRAM clock buffers and
+the delay buffers), and its flops are clocked 431.6 ps after the pin on
+average at SS, 29 ps later than R53's.
+
+=====================================  ==============  ===============  ===============  ===============  ======
+Figure                                 R19             Target           R53              R54              Met
+=====================================  ==============  ===============  ===============  ===============  ======
+hold buffers, all                      13,200          6,600 or fewer   4,661            4,383            yes
+hold buffers, output-port paths        4,815           100 or fewer     0                69               yes
+hold buffers, SRAM inputs              1,137           1,137 or fewer   385              390              yes
+hold buffers, SRAM outputs             169             169 or fewer     215              120              yes
+hold buffers, input-port paths         2,511           2,511 or fewer   1,530            1,449            yes
+hold buffers, scan links               3,057           3,057 or fewer   1,127            1,254            yes
+hold buffers, flop data                1,275           1,275 or fewer   1,390            1,096            yes
+hold buffers, other                    236             236 or fewer     14               5                yes
+skew at flops, SS                      70.4 ps         40 ps or less    33.0 ps          32.1 ps          yes
+port registers off their mean, SS      28.9 ps         15 ps or less    12.9 ps          12.6 ps          yes
+port registers off their mean, FF      27.0 ps         15 ps or less    13.1 ps          11.9 ps          yes
+clock buffers                          2,715           fewer            2,423 and 2      2,423 and 2      yes
+clock network power, TT                9.42 mW         below R19's      9.60 mW          9.47 mW          no
+power at TT, peak workload             127.45 mW       below R19's      126.21 mW        126.03 mW        yes
+setup at SS (sign-off)                 +40.8 ps        +24.7 ps, more   +24.72 ps        +39.5 ps         yes
+hold at FF (sign-off)                  +10.1 ps        +6 ps or more    +12.7 ps         +12.7 ps         yes
+IR drop, two rows as planned           1.80%           2.16% or less    1.89%            1.88%            yes
+IR drop, worst two-row offset          2.60%           2.4% or less     2.3987%          2.38%            yes
+global-route overflow                  934             none             3,478            3,478            no
+router violations                      0               none             0                0                yes
+=====================================  ==============  ===============  ===============  ===============  ======
+
+R54 meets every hold-buffer target, the skew and port-register targets,
+the clock-buffer and total-power targets, and every margin but the
+overflow, with setup at SS at +39.5 ps (``cp_ready[0]`` to a lane 0 output
+count register) against R53's +24.72 ps. Its clock network draws 9.47 mW,
+0.05 mW over R19's 9.42 mW: the clock power target stays missed, after the
+three tree changes of ``runs/layout_r41_r52.rst`` (R42 to R44) and the two
+flavour changes above (T9, T10). The overflow before detailed routing is
+R53's and R52's (3,478 tracks).
+
+7. Release runs of R54
+======================
+
+From a clean checkout of commit 8f69d72 beside the locked limits, on a
+build of its own, the flow rebuilt R54 from synthesis. ``make signoff
+RECORD=1`` ran the project's checks and the sign-off command (SIGNOFF
+PASS, 28 passed), ``make release`` ran the sign-off command with its
+release bars on the same build, side by side (SIGNOFF PASS, 29 passed, the record check passing 59 of 59 items), the five
+other two-row offsets of the bump array ran on the same build, and ``make
+handoff`` and ``make handoff-bad`` passed (``runs/release_1.2.txt``). The
+figures of section 6 are those of these runs.

@@ -43,16 +43,16 @@ barinas_mre,bench_tunneled_copies_per_cycle,1.5
 barinas_mre,bench_untunneled_copies_per_cycle,3
 barinas_mre,bench_workload_end_ns,1680.74
 barinas_mre,bench_workload_start_ns,529.947
-barinas_mre,cell_area_um2,23526.1
+barinas_mre,cell_area_um2,23503.6
 barinas_mre,core_area_um2,74600.6
 barinas_mre,die_area_um2,77787.2
 barinas_mre,excepted_endpoints,4
 barinas_mre,exceptions,6
-barinas_mre,hold_slack_ns,0.012701
+barinas_mre,hold_slack_ns,0.012712
 barinas_mre,max_delays_ns,0.909
 barinas_mre,period_ns,0.909
-barinas_mre,power_mw,126.206
-barinas_mre,setup_slack_ns,0.024723
+barinas_mre,power_mw,126.025
+barinas_mre,setup_slack_ns,0.039463
 barinas_mre,synth_cells,99677
 barinas_mre,timed_endpoints,168060
-barinas_mre,wire_length_um,1.71635e+06
+barinas_mre,wire_length_um,1.71593e+06
