@@ -245,8 +245,8 @@ the block has no clock mux. The two clocks must never run together, and the
 controller must stop ``clk`` while it changes from one to the other.
 
 The block's tree starts at the ``clk`` pin. Its insertion delay at each corner
-is given in the following table, for layout R53 of release 1.2 (commit
-b732fe4), from ``make check-layout`` in the release run. The mean arrival is
+is given in the following table, for layout R54 of release 1.2 (commit
+8f69d72), from ``make check-layout`` in the release run. The mean arrival is
 that of all flops, and the port registers are held within 30 ps of their own
 mean.
 
@@ -254,17 +254,18 @@ mean.
 Corner  Flops                  Mean arrival  Port registers  SRAM clock pins
                                              off their mean
 ======  =====================  ============  ==============  ===============
-SS      389 to 422 ps          402 ps        12.9 ps         264 to 414 ps
-FF      238 to 274 ps          250 ps        13.1 ps         179 to 267 ps
+SS      415 to 447 ps          432 ps        12.6 ps         292 to 441 ps
+FF      248 to 281 ps          260 ps        11.9 ps         189 to 276 ps
 ======  =====================  ============  ==============  ===============
 
 The check-layout script runs at SS and FF only. The skew across all flops
-is 33.0 ps at SS and 35.8 ps at FF in R53, against 70.4 and 63.0 ps in
+is 32.1 ps at SS and 32.8 ps at FF in R54, against 70.4 and 63.0 ps in
 layout R19 of release 1.1 and 36.5 and 29.6 ps in layout R12 of release
-1.0. After routing, the flavours of 41 of the tree's cells were changed to
-bring the arrivals together (specification section 9.4). Lane 0's port
-registers, which ``cp_ready[0]`` loads, are clocked 388.8 to 413.5 ps at
-SS, the widest of the port groups, within the 30 ps window.
+1.0. After routing, the flavours of the tree's cells were changed to
+bring the arrivals together and to save power (specification section
+9.4), so that most of the tree is in RVT. Lane 0's port registers, which
+``cp_ready[0]`` loads, are clocked 414.9 to 439.1 ps at SS, the widest of
+the port groups, within the 30 ps window.
 The port clock gates are LVT or SLVT cells whose enables are timed against
 their own clock pins (specification section 9). Each SRAM has a clock buffer of its own,
 fed from the net of the tree that leaves its paths the most margin
@@ -276,18 +277,18 @@ clock tree path arcs.
 5. Hold margin
 ==============
 
-The block's hold slack in the release run of release 1.2 (layout R53,
-commit b732fe4) is given in the following table, in the functional mode.
+The block's hold slack in the release run of release 1.2 (layout R54,
+commit 8f69d72) is given in the following table, in the functional mode.
 
 ======  ==========  ==================================================================
 Corner  Hold slack  Worst path
 ======  ==========  ==================================================================
 FF      +12.7 ps    ``u_copy_scheduler.head_q[1]`` to
                     ``u_copy_scheduler.copies_q[0][0]``
-TT      +20.1 ps    ``u_copy_scheduler.g_issue[1].valid_q`` to
+TT      +20.2 ps    ``u_copy_scheduler.g_issue[1].valid_q`` to
                     ``g_issue[2].valid_q`` of the copy scheduler
-SS      +22.8 ps    ``u_header_store.g_bank[1].u_sram.u_macro`` to a stage register
-                    of the copy scheduler
+SS      +22.5 ps    ``u_edit_bank[0].u_bank.u_sram.u_macro`` to an entry register
+                    of the copy scheduler's edit fetch
 ======  ==========  ==================================================================
 
 When a chip is timed flat, with the block's netlist and parasitics read into
@@ -331,9 +332,9 @@ lane may be stalled on its own.
 
 The block has 32 scan chains, from ``scan_in[c]`` on the north edge to
 ``scan_out[c]`` on the south edge. They hold the 40,065 flops in chains of
-1,252 or 1,253 (layout R53, commit b732fe4), so one load takes about
+1,252 or 1,253 (layout R54, commit 8f69d72), so one load takes about
 12.5 us at the 100 MHz shift clock. Chain 0 inverts the shifted data, and
-chains 1 to 31 do not. The scan shift simulation of R53's routed netlist,
+chains 1 to 31 do not. The scan shift simulation of R54's routed netlist,
 in the release run, shifts a pattern through every chain.
 
 ``scan_en`` is high in shift, with the shift clock on ``clk``, and must be
@@ -364,8 +365,8 @@ against the block's outline, and the drop at every two-row offset must meet
 the 2.4% limit.
 
 The IR runs give the figures in the following table, at the peak workload's
-power at TT. Every case ran on layout R53 of release 1.2, the release of
-record (126.2 mW), in its release checkout; the planned offset and the
+power at TT. Every case ran on layout R54 of release 1.2, the release of
+record (126.0 mW), in its release checkout; the planned offset and the
 single row ran on layout R19 of release 1.1 too (127.4 mW), and the x
 shift on R19 alone and with the rows at y = 59 and 109 um.
 ``doc/ir_report.rst`` has the details and the earlier runs on R38.
@@ -374,13 +375,14 @@ shift on R19 alone and with the rows at y = 59 and 109 um.
 Case                           Layout  Run               Commit    Bumps   VDD drop         VSS drop         Limit
                                                                    a rail
 =============================  ======  ================  ========  ======  ===============  ===============  =====
-two rows as planned            R53     release 1.2       b732fe4   12      1.89%, 13.3 mV   1.77%, 12.4 mV   2.4%
-rows at y = 17, 67 um          R53     r53_y17           b732fe4   12      1.86%, 13.0 mV   1.87%, 13.1 mV   2.4%
-rows at y = 59, 109 um         R53     r53_y59           b732fe4   12      1.99%, 14.0 mV   1.84%, 12.9 mV   2.4%
-two rows, x shift              R53     r53_x10           b732fe4   11      2.05%, 14.4 mV   2.07%, 14.5 mV   2.4%
-x shift, y = 17, 67 um         R53     r53_x10_y17       b732fe4   11      1.90%, 13.3 mV   2.22%, 15.5 mV   2.4%
+two rows as planned            R54     release 1.2       8f69d72   12      1.88%, 13.2 mV   1.76%, 12.3 mV   2.4%
+rows at y = 17, 67 um          R54     r54_y17           8f69d72   12      1.84%, 12.9 mV   1.87%, 13.1 mV   2.4%
+rows at y = 59, 109 um         R54     r54_y59           8f69d72   12      1.98%, 13.8 mV   1.83%, 12.8 mV   2.4%
+two rows, x shift              R54     r54_x10           8f69d72   11      2.04%, 14.3 mV   2.07%, 14.5 mV   2.4%
+x shift, y = 17, 67 um         R54     r54_x10_y17       8f69d72   11      1.89%, 13.2 mV   2.22%, 15.5 mV   2.4%
+x shift, y = 59, 109 um        R54     r54_x10_y59       8f69d72   11      2.38%, 16.6 mV   2.00%, 14.0 mV   2.4%
+one row at y = 25 um           R54     release 1.2       8f69d72   6       3.78%, 26.5 mV   3.17%, 22.2 mV   2.4%
 x shift, y = 59, 109 um        R53     r53_x10_y59       b732fe4   11      2.40%, 16.79 mV  2.02%, 14.1 mV   2.4%
-one row at y = 25 um           R53     release 1.2       b732fe4   6       3.78%, 26.5 mV   3.17%, 22.2 mV   2.4%
 two rows as planned            R19     release 1.1       6451cea   12      1.80%, 12.6 mV   1.71%, 11.9 mV   2.4%
 two rows, x shift              R19     r19_x10           6451cea   11      2.11%, 14.7 mV   2.07%, 14.5 mV   2.4%
 two rows, x shift, y = 59 um   R19     r19_x10_y59       6451cea   11      2.60%, 18.2 mV   2.25%, 15.7 mV   2.4%
@@ -388,21 +390,20 @@ one row at y = 25 um           R19     release 1.1       6451cea   6       3.86%
 =============================  ======  ================  ========  ======  ===============  ===============  =====
 
 The x shift puts the strip's west end 59.9 um from the first bump of each
-rail. Every two-row case of R53 meets the 2.4% limit, but the worst of
-them, the x shift with rows at y = 59 and 109 um, reads 2.3987% on VDD,
-16.79 mV against the limit of 16.8 mV: it passes with no margin, at the
-leaf clock buffer of lane 0's output stage in the south-west corner (R38,
-the earlier candidate: 2.38%). The drop is an estimate, resting on the
-SRAM views and charges of section 10, so that offset is at the limit
-rather than inside it. On R19, release 1.1, the same case reads 2.60% on
+rail. Every two-row case of R54 meets the 2.4% limit, but the worst of
+them, the x shift with rows at y = 59 and 109 um, reads 2.38% on VDD,
+16.6 mV against the limit of 16.8 mV, at the leaf clock buffer of lane 0's
+output stage in the south-west corner (R53, the earlier candidate:
+2.3987%, 16.79 mV). The drop is an estimate, resting on the SRAM views and
+charges of section 10, so that offset leaves almost no margin. On R19, release 1.1, the same case reads 2.60% on
 VDD, over the limit. The grid has not been changed for it. The top level
-should place the array at the planned offset, which leaves 0.51% of the
+should place the array at the planned offset, which leaves 0.52% of the
 limit, or at one of the cases above whose drop leaves room, and must not
 take the x shift with the rows at the top of the band over release 1.1.
 
 The one-row case still exceeds the limit on both rails after the grid change
 of 6983ac2. In R12 the worst drop lay in the eastern half of the strip, at
-lane 2's tunnel bank on VDD and beside edit bank 2 on VSS; in R53 it lies
+lane 2's tunnel bank on VDD and beside edit bank 2 on VSS; in R54 it lies
 at lane 2's tunnel bank on VDD and at the group table's SRAM on VSS. Two rows of bumps over the outline therefore remain a
 condition of integration. The one-row figure is kept as the case of a top
 level that gives a row of sites over the block to other use.
@@ -414,17 +415,17 @@ feed points on M9 to the cell and macro pins. The package and the bumps are
 outside that limit and belong to the chip's own budget.
 
 =================  ======================================  ===========  ==============
-Level              Path                                    Share        Used (R53)
+Level              Path                                    Share        Used (R54)
 =================  ======================================  ===========  ==============
-block grid         M9 feed points to cell and macro pins   2.4%         1.89% (VDD)
+block grid         M9 feed points to cell and macro pins   2.4%         1.88% (VDD)
 chip top level     none, the bumps stand over the outline  0            none
 package and bumps  outside the on-die limit                chip budget  not analysed
 =================  ======================================  ===========  ==============
 
-The block leaves 0.51% of the limit unused in release 1.2 with the planned
+The block leaves 0.52% of the limit unused in release 1.2 with the planned
 offset (0.60% in release 1.1), as margin on power figures that are
-estimates (section 10), and almost none at the x shift with the rows at
-y = 59 and 109 um (0.0013%). The top
+estimates (section 10), and 0.02% at the x shift with the rows at y = 59
+and 109 um. The top
 level has no share, so it must put no grid of its own between the bumps and
 the block. If it needs a share, that must come out of what the block leaves
 at the offset that the chip uses, and the block must then be checked again

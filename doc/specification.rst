@@ -765,16 +765,16 @@ whole tree from the pin, balanced to a skew bound of 25 ps, with LVT
 ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` buffers and its wires priced on M5.
 It copies a clock gate down to groups of its registers where that clocks the
 gate later, so that an enable from a port keeps more of the cycle. After
-detailed routing, the flavours of some of the tree's cells are changed to
-bring the routed arrivals together (section 9.4). In layout R53 (commit
-b732fe4, the flow of this document) the tree has 2,423 buffers besides the
-11 SRAM clock buffers of section 9.2 and the two delay buffers ahead of
-port clock gates, the insertion delay at the flops is 388.7 to 421.7 ps at
-SS (mean 402.4 ps) and 238.1 to 273.9 ps at FF (mean 249.5 ps), and the
-skew at the flops is 33.0 ps at SS and 35.8 ps at FF, within the block's
-aim of 40 ps. The same tree without the routed balance (R52) had 51.4 and
-43.5 ps, and the tree of ``BUFx12f`` alone (R19, release 1.1) 2,715
-buffers and 70.4 ps at SS. The records of the tree's changes are
+detailed routing, the flavours of the tree's cells are changed to bring
+the routed arrivals together and, where that balance holds, to save power
+(section 9.4). In layout R54 (commit 8f69d72, the flow of this document)
+the tree has 2,423 buffers besides the 11 SRAM clock buffers of section
+9.2 and the two delay buffers ahead of port clock gates, the insertion
+delay at the flops is 414.9 to 447.0 ps at SS (mean 431.6 ps) and 247.9 to
+280.7 ps at FF (mean 260.0 ps), and the skew at the flops is 32.1 ps at SS
+and 32.8 ps at FF, within the block's aim of 40 ps. The same tree without
+the routed balance (R52) had 51.4 and 43.5 ps, and the tree of ``BUFx12f``
+alone (R19, release 1.1) 2,715 buffers and 70.4 ps at SS. The records of the tree's changes are
 ``runs/layout_r20_r40.rst``, ``runs/layout_r41_r52.rst`` and
 ``runs/layout_r53.rst``.
 
@@ -792,11 +792,11 @@ without a ``BUFx2`` ahead of its clock pin, and with the first tree buffer
 below it resized, chosen so that a register below the gate keeps its
 arrivals as built at SS and FF; a faster gate alone would clock the lane's
 port registers earlier, and their hold margins are a few picoseconds
-(``flow/cts_post.tcl``). In R52 and R53 lanes 0 and 2 have an ``ICGx1`` in
+(``flow/cts_post.tcl``). In R52 to R54 lanes 0 and 2 have an ``ICGx1`` in
 LVT and lane 1 an ``ICGx2`` in SLVT, lanes 0 and 1 with a ``BUFx2`` ahead;
 the registers below lie within 3.8 ps of their arrivals as built, and in
-R53 the earliest gate is clocked 179.3 ps before the port mean. The flow
-reads setup at SS at +35.5 ps in R53, and its worst path is not a port
+R54 the earliest gate is clocked 186.3 ps before the port mean. The flow
+reads setup at SS at +32.8 ps in R54, and its worst path is not a port
 path.
 
 The plan's balanced trunk is built by ``flow/clock_trunk.tcl`` when the flow
@@ -861,16 +861,16 @@ The layout does not place them there. The tree builder balances every
 leaf alike and ignores latencies asked for on pins, and the arrivals
 estimated after the tree put some input registers up to 69 ps late where
 the routed tree has them 16 ps late, so moves chosen on those estimates
-went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R53
-the header input registers lie 396.3 to 413.5 ps at SS against a flop mean
-of 402.4 ps, on average about 2 ps after it. The routed balance of section
-9.4 counts the port registers' distance from their mean, and in R53 they
-lie within 12.9 ps of it at SS and 13.1 ps at FF (R52: 16.4 and 16.7 ps,
-R19: 28.9 and 27.0 ps), inside the aim of 15 ps; the farthest are lane
-0's port registers, 388.8 to 413.5 ps at SS, at the west end of the
-strip. Since hold is repaired on extracted wires only (section 9.3), the
-input-port paths take the buffers that the routed tree asks for: 1,530 in
-R53 (R19: 2,511).
+went wrong (runs R29 and R32 to R34, ``runs/layout_r20_r40.rst``). In R54
+the header input registers lie 419.2 to 439.1 ps at SS against a flop mean
+of 431.6 ps, on average about 5 ps ahead of it. The routed balance of
+section 9.4 counts the port registers' distance from their mean, and in
+R54 they lie within 12.6 ps of it at SS and 11.9 ps at FF (R52: 16.4 and
+16.7 ps, R19: 28.9 and 27.0 ps), inside the aim of 15 ps; the farthest
+are lane 0's port registers, 414.9 to 439.1 ps at SS, at the west end of
+the strip. Since hold is repaired on extracted wires only (section 9.3),
+the input-port paths take the buffers that the routed tree asks for:
+1,449 in R54 (R19: 2,511).
 
 9.2 SRAM clock taps
 -------------------
@@ -884,7 +884,7 @@ setup over 60 ps, each counted up to 25 ps. An SRAM input needs about
 50 ps of hold, so most macros are clocked ahead of their flops. In R38 the
 SRAMs are clocked 265.3 to 415.7 ps after the pin at SS, against a flop
 mean of 403.0 ps, and the SRAM paths take 552 hold buffers (R19: 1,306;
-R52 and R53, whose taps are R38's: 595 and 600). Taps
+R52 and R54, whose taps are R38's: 595 and 510). Taps
 chosen on wires estimated by the extraction rules took fewer (370 in run
 R36), but the routed tree came out 12 ps wider.
 
@@ -899,8 +899,8 @@ extracted, and the repair at that step put in 7,165 hold buffers against
 that picture (``runs/clock_r19.rst``). After the tree, the estimate put
 input registers up to 69 ps late where routing has them 16 ps late, and a
 repair there gave their paths 30 to 46 ps of routed hold slack where 8 ps
-would do (run R24). In R53 the hold buffers number 4,661 (R52: 4,615; R38:
-4,215; R19: 13,200).
+would do (run R24). In R54 the hold buffers number 4,383 (R53: 4,661; R52:
+4,615; R38: 4,215; R19: 13,200).
 
 9.4 Routed clock balance
 ------------------------
@@ -919,9 +919,18 @@ spread at SS, half the spread at FF and a price on port registers past
 13 ps come down. No cell moves and no wire changes, and the routed repair
 then mends hold and setup against the new arrivals. Clock gates are only
 made faster, and the delay buffers ahead of the port clock gates keep
-their flavour. In R53 the step changed 41 of the tree's cells, 32 from LVT
-to SLVT and 9 from LVT to RVT, and the skew at the flops fell from 51.4 to
-33.0 ps at SS and from 43.5 to 35.8 ps at FF (``runs/layout_r53.rst``).
+their flavour. On R52's tree the step changed 41 cells, 32 from LVT to
+SLVT and 9 from LVT to RVT, and the skew at the flops fell from 51.4 to
+33.0 ps at SS and from 43.5 to 35.8 ps at FF (layout R53).
+
+Then each LVT buffer of the tree, the deepest first, is tried in RVT, whose
+internal power and input capacitance are about 4% lower, and kept where
+the cost stays within 0.05 of the balanced tree's. In R54 1,506 buffers
+stay in RVT: the clock network draws 9.47 mW at TT against R53's
+9.60 mW, the skew is 32.1 ps at SS and 32.8 ps at FF, and the flops are
+clocked 29 ps later than in R53 (``runs/layout_r53.rst``, section 6). The
+whole tree in RVT before the balance (trial T9) drew 9.21 mW, but its
+skew stayed at 48.3 ps and setup fell to +6.1 ps.
 
 10. Scan
 ========
@@ -936,7 +945,7 @@ buffers on shift links from 10,901 in R9 to 3,397. Since commit 8e898b4 the
 leaves of a chain are taken latest first, by their arrival estimated after
 the tree, so that a link between two leaves launches from the later one and
 captures on the earlier one, and the skew that it crosses adds to its hold
-margin. The shift links of R53 take 1,127 hold buffers, against 3,057 in
+margin. The shift links of R54 take 1,254 hold buffers, against 3,057 in
 R19, which took its leaves in the order they first appeared and also
 repaired hold after global routing (section 9.3). The chains are balanced
 within one flop. Each chain runs from ``scan_in[c]`` on the north edge to
@@ -1017,10 +1026,10 @@ section 3.2, whose netlist of 99,255 cells and 39,512 flops starts at
 48.67% in the same outline (layout R14), and last at commit f06c709. Its
 netlist of 99,677 cells and 40,065 flops starts at 48.96% and ends at
 52.8% after routing in layout R19 of release 1.1 (``runs/layout_r14_r19.rst``),
-and at 52.3% in layouts R38 (commit ec27624) and R53 of release 1.2
-(commit b732fe4), which have 8,985 and 8,539 fewer hold buffers
-(``runs/layout_r20_r40.rst``, ``runs/layout_r53.rst``). The routed
-figure is the final report's design area, 38,993 um2 in R53, over the
+and at 52.2% in layout R54 of release 1.2 (commit 8f69d72), and 52.3% in
+R38 (commit ec27624), which have 8,817 and 8,985 fewer hold buffers
+(``runs/layout_r53.rst``, ``runs/layout_r20_r40.rst``). The routed
+figure is the final report's design area, 38,971 um2 in R54, over the
 core's 74,601 um2. The 51.9% given earlier for R38 does not match its
 final report (38,995 um2, 52.3%), and where it was read was not found.
 
@@ -1196,11 +1205,11 @@ corner. The IR runs report the drop with the planned two rows, with two
 rows at the other offsets of section 14.2, and with the row at y = 25 um
 alone. Every two-row case must meet the 2.4% limit, and the planned one the
 block's aim of 2.16%; the figures are recorded in ``runs/`` and
-``doc/ir_report.rst``. With the planned offset layout R53 of release 1.2
-drops 1.89% on VDD and 1.77% on VSS (R19: 1.80% and 1.71%). At the other
+``doc/ir_report.rst``. With the planned offset layout R54 of release 1.2
+drops 1.88% on VDD and 1.76% on VSS (R19: 1.80% and 1.71%). At the other
 two-row offsets the worst is the array shifted in x with rows at y = 59
-and 109 um: 2.3987% on VDD in R53 (16.79 mV), just inside the limit, and
-2.60% in R19, over it. The single row drops 3.78% and 3.17% in R53 (R19:
+and 109 um: 2.38% on VDD in R54 (16.6 mV), just inside the limit, and
+2.60% in R19, over it. The single row drops 3.78% and 3.17% in R54 (R19:
 3.86% and 3.17%), over the limit.
 
 15. Vt mix
