@@ -71,6 +71,52 @@ min    = 1.5
 figure = "bench_first_copy_latency_cycles"
 max    = 12
 
+# Repeated packets to one group of six or more untunneled copies, or three or
+# more tunneled ones, whatever the group's last row
+[[goal]]
+figure = "bench_rate_untunneled_6"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_untunneled_7"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_untunneled_8"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_untunneled_9"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_untunneled_10"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_untunneled_11"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_untunneled_12"
+min    = 3.0
+
+[[goal]]
+figure = "bench_rate_tunneled_3"
+min    = 1.5
+
+[[goal]]
+figure = "bench_rate_tunneled_4"
+min    = 1.5
+
+[[goal]]
+figure = "bench_rate_tunneled_5"
+min    = 1.5
+
+[[goal]]
+figure = "bench_rate_tunneled_6"
+min    = 1.5
+
 # Groups of six or more whose queues move between lanes from packet to packet
 [[goal]]
 figure = "bench_alternate_copies_per_cycle"
