@@ -58,7 +58,7 @@ transfer.
 ``hdr_ready`` is high in at most every second cycle and is always low in
 the cycle that follows a transfer, so at most one header is accepted every
 two cycles. It is also low while the block is in reset and while 256
-accepted headers wait for their copies to start.
+accepted packets of any kind wait in the block without having issued a copy.
 
 The descriptor fields are given in the following table.
 
@@ -108,12 +108,14 @@ queue_mask     [47:32]   bit q set if any copy of the group goes to queue q
 =============  ========  =========================================================
 
 Copy ``k`` of a packet, for ``k`` from 0 to ``copies - 1``, is sent on lane
-``(k + start_lane) mod LANES`` with the entry held in that lane's edit bank at
-row ``(first_row + (k + start_lane) div LANES) mod 256``. A group with no copy
+``(k + (start_lane mod LANES)) mod LANES`` with the entry held in that lane's
+edit bank at row ``(first_row + (k + (start_lane mod LANES)) div LANES) mod
+256``. A group with no copy
 consumes its header and sends nothing.
 
 ``queue_mask`` must hold the queue of every copy of the group. The ordering of
-section 7 holds only for groups that keep this rule.
+section 7 holds only for groups that keep this rule. The mask may also hold
+queues that no copy uses, which only delays later packets' copies to them.
 
 4.2 Edit entry
 --------------
@@ -166,7 +168,10 @@ A configuration packet keeps its place in arrival order. Its write takes
 effect after every copy of every earlier packet has completed its last beat
 at the copy port, and before any table is read for a later packet. Every
 packet is therefore edited with the tables as they were when it was
-accepted, whatever the copy ports and credits do meanwhile.
+accepted, whatever the copy ports and credits do meanwhile. The write is made
+at most 5 cycles after the latest of its transfer, the last beat of every
+earlier copy and the previous configuration write. A reset that starts
+before then may discard it.
 
 6. Copies
 =========
@@ -266,7 +271,8 @@ the block. ``cr_count[2q+1:2q]`` returns 0 to 3 credits to queue ``q`` in
 each cycle. The block counts returned credits in every cycle in which
 ``cr_active`` is high and ignores ``cr_count`` in every other cycle. The
 queue manager must never hold more than 255 credits for one queue outside
-the block.
+the block. A queue that receives tunneled copies must have at least two
+places, because a tunneled copy takes both its credits at issue.
 
 ``cr_active`` is low during reset and rises in the cycle in which the block
 leaves reset, with every counter at zero. The queue manager is expected to act
@@ -288,7 +294,8 @@ a beat that it has no place for.
 Copies to one queue leave in packet order: every beat of a copy of an earlier
 packet is handed off before the first beat of a copy of a later packet to the
 same queue, on any lane. The order between two copies of one packet to one
-queue is free, but their beats do not interleave. The block may hold a copy
+queue is free, but their beats do not interleave. Two beats to one queue
+never leave in the same cycle. The block may hold a copy
 at its lane's output until the copy before it to the same queue has left
 another lane.
 
@@ -347,7 +354,8 @@ rises. ``rst_n`` must stay low for at least 8 cycles of ``clk``.
 While the block is in reset, ``hdr_ready``, every ``cp_valid`` and
 ``cr_active`` are low, and ``cr_count`` is ignored. A reset of the block alone
 discards every waiting header and every copy not yet completed, sets every
-credit counter to zero, and keeps the tables and the source MAC. A copy whose
+credit counter to zero, and keeps the tables and the source MAC, except
+for a configuration write not yet made when the reset starts (section 5). A copy whose
 first beat was handed off before the reset and whose last beat was not is
 never completed, and the queue manager drops it (section 7.1). In the first
 cycle after the block leaves reset it may accept a header and count credits.

@@ -156,8 +156,9 @@ A packet is free when none of its queues has a copy between issue and the
 hand-off of its last beat, and none is in the queue mask of an earlier
 packet still held by the scheduler. A free packet waits for no earlier
 copy, so its order does not matter, and row order keeps its first copy on
-the cycles of section 3.1 whatever the size of its group, behind an earlier
-packet to other queues as well as in an empty block. The scheduler keeps a
+the cycles of section 3.1 in an empty block whatever the size of its group.
+Behind an earlier packet to other queues, the first copy follows once one
+of its lanes has issued that packet's copies. The scheduler keeps a
 free flag for each place. The flag follows the place's queue mask until the
 packet's first copy is granted in any lane and is then held, so that every
 lane of a packet issues it the same way. Where consecutive packets share
@@ -456,11 +457,11 @@ slots, except for 36 orders at six copies that come out up to 0.0051 lower.
 In these the RTL issues the first packet of the run in row order without
 waiting for its last row (section 3.2), which the model does not.
 
-Tunneled groups of three with B = (1, 2, 0) or (2, 1, 0) stay at 1.000, at
-their bound, because a lane holds one copy of such a group and has no order
-to choose. They remain below the requirement of 1.5 copies a cycle for
-tunneled groups of three. Tunneled groups of six with the
-``(k + 1) mod N`` or reverse order go from 1.200 to 1.500.
+Tunneled groups of three stay at 1.000 for every order of B other than
+(0, 1, 2), which alone reaches 1.500. A lane holds one copy of such a group, so it
+has no order to choose. The orders at 1.000 remain below the requirement of
+1.5 copies a cycle for tunneled groups of three. Tunneled groups of six with
+the ``(k + 1) mod N`` or reverse order go from 1.200 to 1.500.
 
 6. Ordering
 ===========

@@ -41,7 +41,7 @@ release 1.0 (commit 1983a43, layout R12).
 |---|---|---|---|---|
 | Untunneled copies a cycle, groups of 6 | 3.0 or more | 3.000 (bench `untunneled`) | 3.000 | 3.000 |
 | Tunneled copies a cycle, peak workload | 1.5 or more | 1.500 (bench `workload`) | 1.500 | 1.500 |
-| First copy latency | 12 cycles or fewer | 10, also behind a packet to other queues (bench `latency`) | 10 | 10 |
+| First copy latency without contention | 12 cycles or fewer | 10 in an empty block (bench `latency`) | 10 | 10 |
 | Copies a cycle, queues moving between lanes (goal) | 3.0 or more | 3.000 at 6, 9, 12 and 15 (bench `alternate`); other orders open, see Status | 3.000 | 2.000 at 6 |
 | Setup slack at SS, 909 ps | 0 ps; block margin 24.7 ps or more | +39.5 ps | +40.8 ps | +36.4 ps |
 | Hold slack at FF | 0 ps; 6 ps or more for flat timing | +12.7 ps | +10.1 ps | +10.3 ps |
