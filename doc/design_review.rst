@@ -39,7 +39,8 @@ order, and the faults below are those of latency, rate and text.
      - high
      - None inside the specified edit layout. The bound
        ``n / ceil(n / LANES)`` is stated (5.1), and the start lane and
-       bypass spread partial rows
+       bypass spread partial rows. The sizes below the requirement stay
+       open in ``signoff/pending``
      - sweep run, measured rates in ``runs/`` against the bound
    * - DR-3
      - A copy to queue 5 stalled in lane 0 is overtaken by the next

@@ -326,9 +326,8 @@ copy                                  because the write waits for it to complete
 8. Throughput and latency
 =========================
 
-With every ``cp_ready`` high and enough credits, the block reaches the rates
-below for back-to-back packets to groups whose copy count is a multiple of
-``LANES`` with start lane 0.
+The required rates and latency bound are given in the following table, for
+back-to-back packets with every ``cp_ready`` high and enough credits.
 
 ==============================  ===============  ==================================
 Figure                          Bound            Traffic
@@ -340,9 +339,24 @@ first copy latency              12 cycles        from the header transfer's cycl
                                                  block empty
 ==============================  ===============  ==================================
 
-A group whose copies leave a partial last row loads one lane with
-``ceil(copies / LANES)`` copies a packet, so repeated packets to it reach at
-most ``copies / ceil(copies / LANES)`` copies a cycle.
+The block reaches the required rates for groups whose copy count is a
+multiple of ``LANES``, at any start lane. A group whose copies leave a
+partial last row loads one lane with ``ceil(copies / LANES)`` copies a
+packet, so repeated packets to it reach at most
+``copies / ceil(copies / LANES)`` copies a cycle, below the requirement. The following table gives
+the rates that the block reaches at three lanes for the sizes of this kind
+from 6 to 12 untunneled and 3 to 6 tunneled copies.
+
+==========================  ===================
+Group                       Copies a cycle
+==========================  ===================
+7 untunneled                2.333
+8 untunneled                2.667
+10 untunneled               2.500
+11 untunneled               2.750
+4 tunneled                  1.000
+5 tunneled                  1.250
+==========================  ===================
 
 9. Reset
 ========

@@ -354,11 +354,14 @@ are bounded at
 
 copies a cycle. For untunneled copies this is ``n / ceil(n / LANES)``. No
 schedule removes the bound while each lane's bank holds its own copies.
-Storing every entry in every lane would cut the table from 768 entries to
-256. The start lane lets the configuration place the partial rows of
-different groups in different lanes, and the bypass of section 3.2 fills them
-when the next packet's queues differ. The bounds at three lanes are given in
-the following table.
+Storing every entry in every lane would cut the table from 768 entries to 256.
+The start lane lets the configuration place the partial rows of different
+groups in different lanes, and the bypass of section 3.2 fills them when the
+next packet's queues differ. The sizes whose bound is below 3.0 or 1.5 copies
+a cycle therefore miss the requirement of interface 8. Sign-off holds the rate
+of each size from 6 to 12 untunneled and 3 to 6 tunneled copies to the
+requirement, and each miss stands in ``signoff/pending``. The bounds at three
+lanes are given in the following table.
 
 ===========  =====  ===============  =====  ======================
 Copies       Beats  ceil(n / 3)      Bound  FIGURE line (sweep)
@@ -1239,8 +1242,8 @@ mode by case analysis.
 17. Sign-off
 ============
 
-The block is signed off at one flat level, ``barinas_mre``, against the
-locked limits in ``signoff/barinas_mre.limits.toml``. The design has no
+Sign-off is made at one flat level, ``barinas_mre``, against the locked
+limits in ``signoff/barinas_mre.limits.toml``. The design has no
 hierarchy of hardened blocks, so flat timing across a hierarchy does not
 apply. The sign-off command measures the items in the following table.
 

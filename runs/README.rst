@@ -183,6 +183,9 @@ The sign-off runs of the routed layout are excerpted in these files:
 * ``release_1.2.txt``: the release runs of commit 8f69d72 on layout R54,
   in one clean checkout with the locked limits beside it, which wrote
   ``signoff.csv``, with the one-row IR case and the hand-off checks.
+* ``signoff_rates.txt``: the release runs of commit 71a7b0f, which
+  rebuilt R54, with the limits that hold the rate of every group size; the
+  six sizes with a partial last row stay open.
 * ``routed.png``: the routed layout R54 of release 1.2, drawn by
   ``flow/picture.tcl`` from its DEF and scaled to 1,600 pixels.
 * ``ir_map_vdd.png`` and ``ir_map_vss.png``: the drop of each rail in

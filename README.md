@@ -7,14 +7,24 @@ packet, with its VLAN, MAC and VXLAN edits, to the egress queue manager on
 one of three copy lanes, in packet order for each of 16 queues and within
 the credits that each queue returns. It is one flat block, `barinas_mre`, in
 ASAP7 at 1.1 GHz (909 ps), with 11 SRAM macros and 99,677 standard cells
-after synthesis. **Release 1.2 (commit 8f69d72, layout R54) is signed
-off and is the release of record:** in one clean checkout with the locked
-limits beside it, `make signoff` and `make release` both ended in SIGNOFF
-PASS. It keeps release 1.1's netlist and outline and rebuilds the clock
-tree, scan order and hold repair: 4,383 hold buffers against 13,200, 32.1
-ps of skew at SS against 70.4 ps, and port registers within 12.6 ps of
-their mean against 28.9 ps. It misses one of its own aims, the clock network power (9.47 mW against R19's 9.42 mW), and the block's margin of no global-route overflow before detailed routing. Open items that no sign-off
-check holds are listed under Status.
+after synthesis. **The block is not signed off.** It misses the required
+rate for groups whose last row is partial: groups of 7, 8, 10 and 11
+untunneled copies reach 2.333 to 2.750 copies a cycle against 3.0, and
+groups of 4 and 5 tunneled copies 1.000 and 1.250 against 1.5. The six
+sign-off goals that hold these rates stand in
+[signoff/pending](signoff/pending). Release 1.2 (commit 8f69d72, layout
+R54) is the release of record. With the current limits, a rebuild of it in
+one clean checkout of commit 71a7b0f, which repeated R54 in every recorded
+figure, ended in SIGNOFF OPEN in `make signoff`, with the six rate goals as
+its only open items, and in SIGNOFF FAIL in `make release`, which allows
+nothing open. With the limits of its time, which held the rate for groups
+of six and the peak workload only, both runs ended in SIGNOFF PASS. Release
+1.2 keeps release 1.1's netlist and outline and rebuilds the clock tree,
+scan order and hold repair: 4,383 hold buffers against 13,200, 32.1 ps of
+skew at SS against 70.4 ps, and port registers within 12.6 ps of their mean
+against 28.9 ps. It misses one of its own aims, the clock network power
+(9.47 mW against R19's 9.42 mW), and the block's margin of no global-route
+overflow before detailed routing. Open items are listed under Status.
 
 ![Routed design](runs/routed.png)
 
@@ -27,7 +37,9 @@ edge and copies leave on the south edge.
 
 Figures of release 1.2 come from its release runs of commit 8f69d72, layout
 R54, in one clean checkout with the locked limits beside it
-([runs/release_1.2.txt](runs/release_1.2.txt), [runs/signoff.csv](runs/signoff.csv));
+([runs/release_1.2.txt](runs/release_1.2.txt), [runs/signoff.csv](runs/signoff.csv)),
+and its verdicts with the current limits from the same runs of commit
+71a7b0f, which rebuilt R54 ([runs/signoff_rates.txt](runs/signoff_rates.txt));
 its clock and hold-buffer figures come from `make clock-report` and `make
 check-layout` on R54 ([runs/layout_r53.rst](runs/layout_r53.rst), sections 6
 and 7). Figures of release 1.1 come from its release runs of commit
@@ -39,8 +51,8 @@ release 1.0 (commit 1983a43, layout R12).
 
 | Target | Specification or aim | Release 1.2 (8f69d72, R54) | Release 1.1 (6451cea, R19) | Release 1.0 (1983a43, R12) |
 |---|---|---|---|---|
-| Untunneled copies a cycle, groups of 6 | 3.0 or more | 3.000 (bench `untunneled`) | 3.000 | 3.000 |
-| Tunneled copies a cycle, peak workload | 1.5 or more | 1.500 (bench `workload`) | 1.500 | 1.500 |
+| Untunneled copies a cycle, groups of six or more | 3.0 or more | 3.000 at 6, 9 and 12; **missed** at 7 (2.333), 8 (2.667), 10 (2.500) and 11 (2.750) (bench `untunneled` and `sweep`) | same | same |
+| Tunneled copies a cycle, groups of three or more | 1.5 or more | 1.500 at 3 and 6 and at the peak workload; **missed** at 4 (1.000) and 5 (1.250) (bench `workload` and `sweep`) | same | same |
 | First copy latency without contention | 12 cycles or fewer | 10 in an empty block (bench `latency`) | 10 | 10 |
 | Copies a cycle, queues moving between lanes (goal) | 3.0 or more | 3.000 at 6, 9, 12 and 15 (bench `alternate`); other orders open, see Status | 3.000 | 2.000 at 6 |
 | Setup slack at SS, 909 ps | 0 ps; block margin 24.7 ps or more | +39.5 ps | +40.8 ps | +36.4 ps |
@@ -66,13 +78,23 @@ release 1.0 (commit 1983a43, layout R12).
 | Coverage of the RTL | 90% of lines and branches | 99.5% of lines, 98.7% of branches | 99.5%, 98.7% | 99.4%, 98.6% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 96.7%, 100% (the group table clock survives, see Status) | 93.3%, 90.0% | 96.7%, 100% |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | 99 checks pass, 33 damaged copies rejected | 99 checks, 33 copies | 71 checks, 28 copies |
-| Sign-off at 1.1 GHz | SIGNOFF PASS | `make signoff`: SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | SIGNOFF OPEN |
-| Sign-off with the release bars | SIGNOFF PASS | `make release`: SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | SIGNOFF FAIL |
+| Sign-off at 1.1 GHz | SIGNOFF PASS | `make signoff`: **SIGNOFF OPEN**, 27 passed, 6 rate goals open (current limits, 71a7b0f); SIGNOFF PASS, 28 passed (limits of 8f69d72) | SIGNOFF PASS, 28 passed (limits of 6451cea) | SIGNOFF OPEN |
+| Sign-off with the release bars | SIGNOFF PASS | `make release`: **SIGNOFF FAIL**, 28 passed, goals failed (current limits, 71a7b0f); SIGNOFF PASS, 29 passed (limits of 8f69d72) | SIGNOFF PASS, 29 passed (limits of 6451cea) | SIGNOFF FAIL |
 
 ## Status
 
-Layout R54 of release 1.2 is the layout of record, and every sign-off
-check passes on it. The open items are these:
+Layout R54 of release 1.2 is the layout of record. The block is not signed
+off, because it misses the required rate for groups with a partial last
+row. The open items are these:
+
+- Repeated packets to a group of six or more untunneled copies, or three or
+  more tunneled ones, must sustain 3.0 or 1.5 copies a cycle. Groups of 7,
+  8, 10 and 11 untunneled copies reach 2.333, 2.667, 2.500 and 2.750, and
+  groups of 4 and 5 tunneled copies 1.000 and 1.250. Each lane's edit bank
+  holds only its own copies and a group's start lane is fixed, so a partial
+  last row loads one lane with `ceil(n / 3)` copies of every packet
+  (specification section 5.1). The six sign-off goals stand in
+  [signoff/pending](signoff/pending).
 
 - R54's clock network draws 9.47 mW at TT against R19's 9.42 mW (R53:
   9.60 mW, R52: 9.57 mW). The routed balance's power recovery puts 1,506
@@ -116,8 +138,10 @@ check passes on it. The open items are these:
 ## Releases
 
 **Release 1.2** is commit 8f69d72, layout R54, and the release of record.
-It keeps release 1.1's netlist, outline and floorplan and rebuilds the
-clock tree, the scan order and the hold repair: the tree builder's tree
+With the current limits it gives SIGNOFF OPEN and SIGNOFF FAIL on the rate
+goals of groups with a partial last row
+([runs/signoff_rates.txt](runs/signoff_rates.txt)). It keeps release
+1.1's netlist, outline and floorplan and rebuilds the clock tree, the scan order and the hold repair: the tree builder's tree
 with LVT buffers of three sizes, scan chains ordered by clock leaf, hold
 repaired once on extracted wires, port clock gates matched to their
 branches after the tree's repair, and the routed clock balance, which
